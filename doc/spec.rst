@@ -1,0 +1,424 @@
+.. ============================================================================
+.. spec.rst
+.. Design specification of taygete-cta
+.. ============================================================================
+
+==============================
+taygete-cta specification
+==============================
+
+1 Design
+========
+
+taygete-cta is the coherence torture agent cluster of the server processor's
+validation silicon. Eight instances of one hardened agent tile, ``cta_tile``,
+issue pseudo-random loads and stores to a hot set of 256 lines through their
+own mesh stops. Each tile is also the home of 32 of those lines. The home keeps
+a shadow of every byte of its lines and checks the value of every load against
+it. Issue, commit and check records travel from the requesting tile to the
+line's home over a crossbar in the top level, ``cta_cluster``, which also holds
+the AXI4-Lite register block, the clock divider and the reset and configuration
+distribution.
+
+The die carries four clusters, one per mesh quadrant, in ASAP7 at 900 MHz.
+Ports, flits, records and registers are specified in the interface
+specification. This document gives the units, their pipelines, the ordering
+scheme, clocks and resets, and the floorplans.
+
+1.1 Units
+---------
+
+The tile contains the units below, each one module.
+
+==================== =====================================================================
+unit                 function
+==================== =====================================================================
+``cta_thread``       LFSR request generator, issue window, outstanding table, store sequence
+``cta_mesh_port``    request and response port registers, credit counters, response steering
+``cta_rec_source``   record queues per home, check delay, order events, launch on grant
+``cta_home``         input queue, version tables, bank control, merge, checker, counters
+``cta_shadow_ram``   wrapper of one ``fakeram7_64x256``
+``cta_tile_ctl``     tile registers, run state, reset staging
+``cta_tile``         the tile, with ``THREADS`` threads and four shadow SRAMs
+==================== =====================================================================
+
+The top level contains the units below.
+
+==================== =====================================================================
+unit                 function
+==================== =====================================================================
+``cta_xbar``         order FIFOs, allocator, stage A and B registers, home credit counters
+``cta_regs``         AXI4-Lite slave and cluster registers, in ``clk_axi``
+``cta_clk_div``      clock gate wrapper that makes ``clk_axi``
+``cta_cfg_net``      configuration bus to the tiles and status from them, in ``clk``
+``cta_reset``        staging of ``rst_n`` to the tiles, crossbar and configuration net
+``cta_cluster``      the top level with eight tiles
+==================== =====================================================================
+
+1.2 Parameters
+--------------
+
+The design parameters are the following.
+
+================== ======= ================================================================
+name               value   meaning
+================== ======= ================================================================
+``THREADS``        2       threads per tile (1 to 3 allowed); set from the first synthesis
+``ENTRIES``        8       outstanding table entries per thread
+``WINDOW``         8       cycles of a thread's issue window
+``CHECK_DELAY``    8       D, cycles from load data to release of its check
+``LONG_LIMIT``     64      largest life of a checked load, in cycles
+``HOME_QUEUE``     8       records in the home's input queue
+``PENDING``        4       records queued or reserved per tile and home
+``VERSION_WINDOW`` 64      commits over which versions are compared
+================== ======= ================================================================
+
+2 Requests
+==========
+
+2.1 Issue window
+----------------
+
+Each thread sends at most one request in each window of eight cycles, counted
+by a free-running counter of the tile. Thread k prefers cycle
+``floor(8k / THREADS)`` of the window. In any cycle the request port takes one
+request: the thread whose preferred cycle it is wins, and otherwise the
+lowest-numbered waiting thread. A thread that could not send in its preferred
+cycle tries again in every later cycle of the same window, and a window
+that ends without a request is lost. With two threads the tile therefore sends
+one request every fourth cycle.
+
+A thread sends in a cycle only when all of the following hold: the run is in
+its image or random phase, an outstanding entry is free, the tile holds a
+request credit, the record source accepts the request's records
+(Section 4.2), and no other thread has the port.
+
+2.2 Request generation
+----------------------
+
+Each thread has a 32-bit Galois LFSR with the polynomial
+x^32 + x^22 + x^2 + x + 1. At START it is loaded with
+``SEED ^ {tile, thread, 27'h0}``, or with 1 if that value is zero. It steps
+once for every request that the thread sends. The request is taken from the
+LFSR state as follows.
+
+============ ============ ==============================================================
+field        LFSR bits    use
+============ ============ ==============================================================
+line         [7:0]        uniform: line index; hot-home: bits [7:3] with ``HOT[10:8]`` as
+                          bits [2:0]; hot-line: ignored, ``HOT[7:0]`` is the line
+chunk        [9:8]        chunk within the line
+first byte   [13:10]      the smaller of the two becomes ``first``, the larger ``last``
+last byte    [17:14]
+kind         [18]         1 load, 0 store
+============ ============ ==============================================================
+
+Half of the requests are therefore loads, and each chunk byte range of 1 to
+16 bytes is chosen.
+
+2.3 Store data
+--------------
+
+A store writes the store code ``{tile, thread, sequence[2:0]}`` to every byte
+in its mask. The thread's store sequence starts at zero at START and counts
+every store that the thread sends, image stores included.
+
+2.4 Outstanding table
+---------------------
+
+Each thread has eight entries. An entry is taken when its request is sent. A
+store's entry is freed when its acknowledge is registered. A load's entry is
+kept, marked as answered, from the registration of its data until its check
+has been released and its order event sent; only then is it freed. A tag is
+therefore never reused while its issue version may still be read at the home.
+
+The entry keeps the request's kind, line, chunk and mask and, for a load, an
+age counter that starts when the request is sent and saturates above
+``LONG_LIMIT``. A check released more than 64 cycles after its request was
+sent carries the long flag and is counted as unverifiable at the home.
+
+Commit records of one line are generated at least one cycle apart (Section 3.4
+of the interface specification), and a commit generated in the cycle of the
+check is ordered before it, so a load checked within 64 cycles has lived
+through at most 64 commits of its line.
+
+2.5 Run phases
+--------------
+
+A run has the phases below.
+
+1. Idle. After reset and after a STOP the threads send nothing.
+2. Image. After START each tile stores the image over its 32 homed lines:
+   lines ``t, t+8, ..., t+248`` with every chunk in order, 128 full-chunk
+   stores in all, shared among the threads by order (store n is sent by
+   thread ``n mod THREADS``). The tile raises ``sts_done`` once every image
+   store is acknowledged.
+3. Wait. The tile waits until ``cfg_go`` is high, which the configuration net
+   raises once all eight tiles report ``sts_done``. No tile starts random
+   traffic before every row of the hot set has been written in full.
+4. Random. The threads send requests as in Section 2.2 until STOP.
+
+3 Mesh port
+===========
+
+The request port register holds the selected thread's flit and drives
+``ms_req_valid`` and ``ms_req_data``. The request credit counter counts the
+mesh stop's credits, 5 bits, and is decremented for each request sent.
+
+The response port register captures ``ms_rsp_valid`` and ``ms_rsp_data``. The
+response is then written into one of two response slots, from which it is
+steered by ``tag[4:3]`` to its thread. A store acknowledge is always taken in
+the cycle after the port register. Load data is taken when the record source
+has a free check slot, and waits in its response slot otherwise. A credit is
+returned on ``ms_rsp_credit`` in the cycle after a slot is freed.
+
+4 Record source
+===============
+
+4.1 Records
+-----------
+
+The record source generates three kinds of record, in the cycle given:
+
+- issue: when a load request enters the request port register;
+- commit: when a store acknowledge leaves the response port register;
+- check: when the check is released, at least ``CHECK_DELAY`` cycles after
+  the load data left the response port register, and in a cycle with no
+  commit.
+
+Each record is appended to the queue of its line's home in the cycle it is
+generated, and its order event is emitted in the same cycle: commits and
+checks on the response lane, issues on the request lane. Within one cycle a
+response-lane record is appended before a request-lane record.
+
+4.2 Reservation
+---------------
+
+Each home queue holds at most ``PENDING`` records, counting those queued and
+those reserved. A load request needs one free place for its issue record,
+and a store request reserves one place for its commit record when it is sent,
+so a commit always finds its place. A check needs a free place and a free
+record slot when it is released, and otherwise waits; a late check is safe
+(Section 5.4). The load data of released and waiting checks is held in four
+check slots.
+
+4.3 Launch
+----------
+
+A grant registered at the tile selects the head of the granted home's queue,
+which is registered into ``rec_out`` in the next cycle. The record carries
+the count of records sent from this tile to that home, modulo 16, and the
+parity of its data words. Commit data is rebuilt from the store code.
+
+5 Home
+======
+
+5.1 Shadow layout
+-----------------
+
+The shadow of one 16-byte chunk is one 512-bit row. For each byte it holds
+the last committed value and its line version, and the value before it with
+its version, each 8 bits, in 32 bits per byte:
+``{last value, last version, previous value, previous version}``.
+
+The 128 chunks of the 32 homed lines are split over two banks of 64 rows by
+the low chunk bit. Row ``{line[4:0], chunk[1]}`` of bank ``chunk[0]`` holds
+the chunk. Bank 0 is SRAMs 0 and 2 and bank 1 is SRAMs 1 and 3. SRAMs 0 and 1
+hold bytes 0 to 7, and SRAMs 2 and 3 hold bytes 8 to 15, byte k of the row at
+bits ``[32(k mod 8)+31:32(k mod 8)]`` of its SRAM word.
+
+5.2 Tables
+----------
+
+The home keeps the following tables in flip-flops.
+
+======================== ================== =========================================================
+table                    size               content
+======================== ================== =========================================================
+line versions            32 x 8 bits        version of each line, incremented by every commit to it
+issue versions           8 x THREADS x 8    line version recorded by each load's issue record
+                         x 8 bits
+row ages                 128 x 7 bits       commits to the row's line since the row was written,
+                                            saturating at 64
+row empty flags          128 x 1 bit        set by reset, cleared by the first commit to the row
+write buffers            2 x (512 + 6 bits) one row per bank, with its row number and a dirty flag
+expected sequence        8 x 4 bits         next record sequence from each source tile
+======================== ================== =========================================================
+
+5.3 Pipeline
+------------
+
+Records pass through the home in three stages.
+
+- Stage 0 takes the head of the input queue. An issue record writes the
+  line's version into the issue version table and is done. A commit
+  increments its line's version, updates the row ages of its line and reads
+  its row: from the write buffer when the buffer holds that row or the commit
+  in stage 1 writes it, and otherwise from the bank's SRAMs. A check reads its
+  issue version, its row age and empty flag, and its row from the SRAMs.
+- Stage 1 receives the SRAM data. A commit merges its bytes into the row and
+  leaves the merged row in the bank's write buffer. A check compares every
+  byte in its mask with the row and registers the result of each byte.
+- Stage 2 combines the byte results into the check's outcome and updates the
+  counters and the first-error capture.
+
+The write buffer of a bank is written to its SRAMs in every cycle in which it
+is dirty and stage 0 does not read that bank. Two rules hold stage 0, each
+for one cycle, and each held cycle is counted in ``STALLS``:
+
+1. A check of a row that the write buffer holds dirty, or that the commit in
+   stage 1 writes, waits until the buffer has been written to the SRAMs. The
+   forwarding change of Section 9 removes this rule.
+2. When the commit in stage 1 will replace a dirty write buffer that holds
+   another row, the buffer must be written in this cycle, so a record in
+   stage 0 that reads that bank waits.
+
+Without rule 2, a commit to row A, a commit to row B of the same bank and a
+third record reading that bank in consecutive cycles would overwrite A's
+merged row before it reached the SRAM.
+
+5.4 Merge
+---------
+
+A commit of version V (the line's version after its increment) changes the
+row as follows. Each masked byte moves its last entry to the previous entry
+and takes the new value with version V. Each entry whose version is more than
+64 commits older than V, and every entry of a row that is empty or whose row
+age has reached 64, has its version clamped to ``V - 64``. The row's age is
+cleared and its empty flag cleared.
+
+5.5 Acceptance rule
+-------------------
+
+A check compares each masked byte b of the loaded data with the row, using
+the issue version I of its load. A version X is newer than I when
+``(X - I) mod 256`` lies in 1 to 64. For a row that is stale (row age 64) no
+version is newer.
+
+- The byte is correct when it equals the last value, or equals the previous
+  value while the last version is newer than I.
+- Otherwise it is unverifiable when the previous version is newer than I,
+  because a value older than both entries was legal.
+- Otherwise it is an error.
+
+A check is an error when any byte is an error. It is unverifiable when no
+byte is an error and at least one byte is unverifiable, when its row is
+empty, or when it carries the long flag. Otherwise it is correct.
+
+The window holds because a checked load lived through at most 64 commits of
+its line, so I is at most 64 older than the line version, and because every
+stored version that is not clamped lies within 127 commits of it. Versions
+committed after the issue then give ``X - I`` in 1 to 64, and older ones give
+0 or 129 to 255.
+
+5.6 Input queue and credits
+---------------------------
+
+The ``rec_in`` port register feeds an input queue of ``HOME_QUEUE`` records.
+The crossbar's credit counter for the home starts at ``HOME_QUEUE`` at reset,
+is decremented at every grant for the home, and incremented for every pulse on
+``rec_credit``. The home checks each record's parity and sequence at entry.
+
+6 Crossbar
+==========
+
+6.1 Order FIFOs
+---------------
+
+The crossbar registers the order events of all tiles at its inputs. For each
+home it keeps a FIFO of arrival cycles: one 24-bit entry for each cycle in
+which at least one event for that home arrived, holding one bit for each
+commit, check and issue of each tile. The records of one entry are applied in
+the order commits, checks, issues, and by tile number within each kind. A
+commit registered in the same cycle as a load request is therefore applied
+before that load's issue record, in the order the fabric gave them.
+
+At most ``PENDING`` records of each tile wait for each home, so each FIFO
+needs 8 x 4 = 32 entries.
+
+6.2 Allocator
+-------------
+
+In each cycle every home with input credit offers the record at the head of
+its FIFO to that record's tile. A tile that is offered several homes takes
+one of them in round-robin order after the home it took last. The grant is
+final: it clears the head bit, and the entry leaves the FIFO when it is
+empty. A record that heads its home's FIFO waits at most seven grants of its
+tile, so no arrival stamp is needed.
+
+6.3 Record path
+---------------
+
+The grant is registered at the crossbar's output and again at the tile's
+input. The record leaves the tile's ``rec_out`` register two cycles after the
+grant reaches the tile, is registered in stage A above its source column, is
+selected into stage B above its home's column by the source tile remembered
+from the grant, and is registered at the home's ``rec_in``. The latency from
+``rec_out`` to ``rec_in`` is three cycles for all 64 pairs.
+
+7 Top-level units
+=================
+
+7.1 Clock divider
+-----------------
+
+``cta_clk_div`` registers ``axi_phase`` in ``clk`` and uses it as the enable
+of a clock gate, so ``clk_axi`` passes the ``clk`` pulse that follows each
+cycle with ``axi_phase`` high. With ``axi_phase`` high in the clk cycle in
+which the system's AXI clock rises, ``clk_axi`` rises with the system's AXI
+clock at the next ``clk`` edge, two edges later, which is again a rising
+edge of the system's AXI clock. The divider has no reset and follows the
+system's phase after power-up, either reset and a scan load. ``scan_en`` opens
+the gate.
+
+7.2 Register block and configuration net
+----------------------------------------
+
+``cta_regs`` decodes AXI4-Lite transactions in ``clk_axi``. A tile register
+access is passed to ``cta_cfg_net`` by a four-phase handshake: the register
+block raises a request with its fields and holds it until the net raises
+done, then drops the request, and the net drops done. Both sides are
+synchronous to ``clk``, so no synchronizer is needed, and a reset of either
+side ends the handshake cleanly. The net sends the command on the
+configuration bus, waits the fixed read latency, and returns the data.
+
+The net also registers each tile's ``sts_done``, ``sts_error`` and
+``sts_idle``, raises ``cfg_go`` to all tiles in the same cycle once all are
+done, and drives ``status`` and ``irq``.
+
+7.3 Resets
+----------
+
+Both resets are synchronous and active low.
+
+================== ========= ============ ================================================
+reset              clock     minimum      resets
+================== ========= ============ ================================================
+``rst_n``          clk       16 cycles    tiles, crossbar, configuration net, staging
+``s_axi_aresetn``  clk_axi   2 cycles     register block
+================== ========= ============ ================================================
+
+``rst_n`` passes two staging registers in ``cta_reset`` and one in each
+tile. Its minimum length covers those stages and the pipelines behind them,
+and the fabric must also have finished the work of interface requirement 5
+before ``rst_n`` is released.
+
+During a core reset alone the register block keeps its registers, reports
+the reset in ``STATUS[0]``, and answers tile register accesses with SLVERR.
+During an AXI reset alone the tiles keep running, the configuration net
+finishes or drops its handshake, and ``irq`` is low because ``IRQ_ENABLE`` is
+cleared.
+
+8 Scan
+======
+
+Every flip-flop is on a scan chain, and ``scan_en`` opens every clock gate.
+Each tile has four chains. The cluster has sixteen, chain j passing through
+top-level flip-flops and then two chains of tile ``j / 2``.
+
+9 Forwarding change
+===================
+
+After sign-off the stall of rule 1 in Section 5.3 is replaced by forwarding
+of the write buffer, or of the row being merged in stage 1, into the checker.
+The floorplan keeps room for that change beside the SRAM pins (Section 10.1).
