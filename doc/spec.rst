@@ -422,3 +422,62 @@ top-level flip-flops and then two chains of tile ``j / 2``.
 After sign-off the stall of rule 1 in Section 5.3 is replaced by forwarding
 of the write buffer, or of the row being merged in stage 1, into the checker.
 The floorplan keeps room for that change beside the SRAM pins (Section 10.1).
+
+10 Floorplans
+=============
+
+10.1 Tile
+---------
+
+The tile is about 160 um wide and 125 um high. The outline follows from the
+first synthesis at 53% utilization with the SRAMs counted (Section 12). The
+four SRAMs (33.25 x 46.8 um, pins on one 46.8 um edge on M4) stand in two
+stacks of 93.6 um at the west and east edges, running down from the north edge
+with their pins facing the centre, so the west stack is mirrored. SRAMs 0 and
+1 (bytes 0 to 7) form the west stack and SRAMs 2 and 3 (bytes 8 to 15) the
+east stack. The merge, write buffer and compare logic of each half sits against
+its stack's pins. The home control, input queue and version tables sit between
+the stacks near the north edge, the record source below them, and the threads
+and mesh port in a band of about 30 um along the south edge.
+
+The mesh-stop pins are on the south edge on M5 and every other pin is on the
+north edge on M5. One pin order serves all eight instances, which are all
+placed in orientation R0.
+
+An area of at least 2,000 um2 beside the SRAM pin faces is kept below 40%
+placement density for the forwarding change of Section 9, and the SRAM to
+merge and compare paths keep at least 120 ps of setup slack at placement.
+
+10.2 Cluster
+------------
+
+The cluster is about 710 x 350 um. The tiles stand in two rows of four with
+12 um channels, which gives 4 x 160 + 3 x 12 = 676 um of tile columns and
+2 x 125 + 12 = 262 um of tile rows. The strips take the rest:
+
+- a south strip of about 8 um of rows holds one buffer for each of the 2,720
+  mesh-stop ports, below its column;
+- a north strip of about 80 um holds the crossbar;
+- a west strip of about 30 um holds the register block, clock divider, reset
+  staging and the buffers of the west ports.
+
+The height of the crossbar strip is set by its horizontal routing. Each stage
+A register drives its record along the whole strip to the eight stage B
+selects, so about 8 x 180 signals cross the middle of the strip. M4 and M6
+give 1/0.048 + 1/0.064 = 36.5 tracks per um together, and with half of them
+left for these signals the 1,440 signals need about 80 um.
+
+A back-row tile reaches its mesh-stop buffers on M7 over its front-row
+neighbour, and a front-row tile reaches the crossbar strip on M7 over its
+back-row neighbour. No register is added on the mesh-stop paths, so the
+389 ps left of the period after the 722 ps budget covers the port buffer, the
+route and the tile's own path to its port register.
+
+11 Power
+========
+
+Tiles have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6.
+The top level has the same lower grid in its strips and an M8 and M9 mesh over
+everything, joined to the tiles' M6 pins by stacked vias. The 3% static drop
+is split into 1% for the tile and 2% for the top level, because the drops of
+the two levels add. Each SRAM is taken at 1.5 mW.
