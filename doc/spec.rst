@@ -252,10 +252,12 @@ Records pass through the home in three stages.
 
 - Stage 0 takes the head of the input queue. An issue record writes the
   line's version into the issue version table and is done. A commit
-  increments its line's version, updates the row ages of its line and reads
-  its row: from the write buffer when the buffer holds that row or the commit
-  in stage 1 writes it, and otherwise from the bank's SRAMs. A check reads its
-  issue version, its row age and empty flag, and its row from the SRAMs.
+  increments its line's version, updates the row ages of its line and takes
+  its row from the write buffer when the buffer holds that row dirty and will
+  still hold it in stage 1, or from the commit in stage 1 when that commit
+  writes the same row, and otherwise reads it from the bank's SRAMs. A check
+  reads its issue version, its row age and empty flag, and its row from the
+  SRAMs.
 - Stage 1 receives the SRAM data. A commit merges its bytes into the row and
   leaves the merged row in the bank's write buffer. A check compares every
   byte in its mask with the row and registers the result of each byte.
@@ -263,15 +265,18 @@ Records pass through the home in three stages.
   counters and the first-error capture.
 
 The write buffer of a bank is written to its SRAMs in every cycle in which it
-is dirty and stage 0 does not read that bank. Two rules hold stage 0, each
-for one cycle, and each held cycle is counted in ``STALLS``:
+is dirty and stage 0 does not read that bank. Two rules hold a record in stage
+0, and every held cycle is counted in ``STALLS``:
 
 1. A check of a row that the write buffer holds dirty, or that the commit in
-   stage 1 writes, waits until the buffer has been written to the SRAMs. The
-   forwarding change of Section 9 removes this rule.
+   stage 1 writes, waits until the buffer has been written to the SRAMs. A
+   check right behind a commit to its row therefore waits two cycles, and one
+   cycle later it waits one. The forwarding change of Section 9 removes this
+   rule.
 2. When the commit in stage 1 will replace a dirty write buffer that holds
    another row, the buffer must be written in this cycle, so a record in
-   stage 0 that reads that bank waits.
+   stage 0 that would read that bank's SRAMs waits one cycle. A commit fed
+   from stage 1 reads no SRAM and does not wait.
 
 Without rule 2, a commit to row A, a commit to row B of the same bank and a
 third record reading that bank in consecutive cycles would overwrite A's
