@@ -73,8 +73,9 @@ column. The mesh-stop group is 8 x 340 = 2,720 pins.
 2.2 Port timing
 ---------------
 
-Every output is driven by a register, and every input is captured by a
-register, with no logic on the path other than buffering. The budgets below
+Every output is driven by a register. Every mesh-stop input is captured by a
+register with no logic on the path other than buffering, and the other inputs
+pass at most one level of next-state logic before their register. The budgets below
 are counted from the mean clock arrival at the registers.
 
 ======================== ====== ================ =================
@@ -143,8 +144,10 @@ Each direction uses credits, with at most one credit returned per cycle.
 
 - Requests. The tile sends a request only while it holds a request credit. A
   pulse on ``ms<i>_req_credit`` returns one credit. The tile holds no credit
-  after reset, and the mesh stop returns its initial credits (at most 31) after
-  ``rst_n`` is released.
+  after reset, and the mesh stop returns its initial credits (at most 31)
+  after ``rst_n`` is released, the first of them no earlier than the fourth
+  cycle after the release, because the reset reaches the tiles through three
+  staging registers.
 - Responses. The mesh stop sends a response only while it holds a response
   credit. The tile has two response slots. It returns one credit on
   ``ms<i>_rsp_credit`` in each of the first two cycles after its reset ends,
