@@ -97,7 +97,8 @@ request credit, the record source accepts the request's records
 ----------------------
 
 Each thread has a 32-bit Galois LFSR with the polynomial
-x^32 + x^22 + x^2 + x + 1. At START it is loaded with
+x^32 + x^22 + x^2 + x + 1, shifting right with the feedback mask
+``0x80200003``. At START it is loaded with
 ``SEED ^ {tile, thread, 27'h0}``, or with 1 if that value is zero. It steps
 once for every request that the thread sends. The request is taken from the
 LFSR state as follows.
@@ -158,6 +159,9 @@ A run has the phases below.
    traffic before every row of the hot set has been written in full.
 4. Random. The threads send requests as in Section 2.2 until STOP.
 
+A STOP leads through a drain until the tile is idle. A START during a run or
+its drain is ignored, and a write with both START and STOP acts as STOP.
+
 3 Mesh port
 ===========
 
@@ -181,7 +185,8 @@ returned on ``ms_rsp_credit`` in the cycle after a slot is freed.
 The record source generates three kinds of record, in the cycle given:
 
 - issue: when a load request enters the request port register;
-- commit: when a store acknowledge leaves the response port register;
+- commit: in the cycle in which the store acknowledge is held in the
+  response port register;
 - check: when the check is released, at least ``CHECK_DELAY`` cycles after
   the load data left the response port register, and in a cycle with no
   commit.
@@ -199,8 +204,20 @@ those reserved. A load request needs one free place for its issue record,
 and a store request reserves one place for its commit record when it is sent,
 so a commit always finds its place. A check needs a free place and a free
 record slot when it is released, and otherwise waits; a late check is safe
-(Section 5.4). The load data of released and waiting checks is held in four
+(Section 5.5). The load data of released and waiting checks is held in four
 check slots.
+
+Stores may reserve at most ``PENDING - 1`` places of one home. Without that
+limit, four stores to a hot home could reserve every place, the check slots
+would fill with checks for that home that can not be released, load data
+would then fill both response slots, and with no response credit left the
+acknowledges that free the reservations could never arrive.
+
+The reservations bound the throughput. With a fabric round trip of up to 20
+cycles the tile keeps its threads' windows (249.2 of 250 requests per 1,000
+cycles at 20 cycles in a single-tile simulation). At 30 cycles it falls to
+247.9, below the share of the 1,990 goal, because home places held by store
+reservations run out.
 
 4.3 Launch
 ----------
