@@ -451,8 +451,10 @@ The floorplan keeps room for that change beside the SRAM pins (Section 10.1).
 10.1 Tile
 ---------
 
-The tile is about 160 um wide and 125 um high. The outline follows from the
-first synthesis at 53% utilization with the SRAMs counted (Section 12). The
+The tile is 170 um wide and 132 um high. The first synthesis gave
+11,564 um2 of cells and SRAMs (6,224 um2 of it in the four SRAMs), which fills
+a core of 167.8 x 129.8 um (21,790 um2) to 53%. The plan's estimate of
+160 x 125 um rested on 25,000 cells (Section 13). The
 four SRAMs (33.25 x 46.8 um, pins on one 46.8 um edge on M4) stand in two
 stacks of 93.6 um at the west and east edges, running down from the north edge
 with their pins facing the centre, so the west stack is mirrored. SRAMs 0 and
@@ -473,9 +475,9 @@ merge and compare paths keep at least 120 ps of setup slack at placement.
 10.2 Cluster
 ------------
 
-The cluster is about 710 x 350 um. The tiles stand in two rows of four with
-12 um channels, which gives 4 x 160 + 3 x 12 = 676 um of tile columns and
-2 x 125 + 12 = 262 um of tile rows. The strips take the rest:
+The cluster is about 746 x 364 um. The tiles stand in two rows of four with
+12 um channels, which gives 4 x 170 + 3 x 12 = 716 um of tile columns and
+2 x 132 + 12 = 276 um of tile rows. The strips take the rest:
 
 - a south strip of about 8 um of rows holds one buffer for each of the 2,720
   mesh-stop ports, below its column;
@@ -503,3 +505,50 @@ The top level has the same lower grid in its strips and an M8 and M9 mesh over
 everything, joined to the tiles' M6 pins by stacked vias. The 3% static drop
 is split into 1% for the tile and 2% for the top level, because the drops of
 the two levels add. Each SRAM is taken at 1.5 mW.
+
+12 Budgets
+==========
+
+12.1 Cluster
+------------
+
+The cluster's port budgets are given in Section 2.2 of the interface
+specification. They count from the mean clock arrival at the registers.
+
+12.2 Tile
+---------
+
+The tile is timed alone with the budgets below, derived from the top level's
+paths to and from its pins.
+
+================================ ====== =================== ===================
+ports                            mode   input delay max     output delay max
+================================ ====== =================== ===================
+``ms_*``                         func   833 ps (75%)        833 ps (75%)
+all other ports                  func   667 ps (60%)        667 ps (60%)
+all ports                        shift  5 ns                5 ns
+================================ ====== =================== ===================
+
+The mesh-stop budget is the cluster's 722 ps plus 111 ps for the top level:
+about 40 ps for the port buffer in the south strip, about 50 ps for the route
+of about 150 um on M7 from the strip to a back-row tile, and 20 ps of margin.
+The tile keeps 278 ps from its pin to its port register.
+
+The north pins connect to the crossbar. The top level's leg takes about 60 ps
+of clock-to-output or setup, 40 ps of buffer, 50 ps for about 150 um of M7
+across the neighbouring tile and about 50 ps of clock skew between the levels,
+which is about 225 ps of the 444 ps left to it by the tile's 667 ps.
+
+13 Size
+=======
+
+The first synthesis of the tile with two threads gave 39,234 cells, of which
+9,299 are flip-flops, 228 clock gates and 4 SRAMs, against the plan's
+estimate of 25,000. The home alone is about 23,500 generic cells, mostly its
+tables: the input queue (1,296 flip-flops), the issue versions (1,024), the
+write buffers (1,036) and the row ages (896). One thread fewer saves about
+4,000 cells, but the throughput goal of 1,990 requests per 1,000 cycles needs
+16 threads, so ``THREADS`` is 2. The top level maps to about 38,000 cells, of
+which the crossbar's order FIFOs (8 x 32 entries of 24 bits) are about 80%.
+The sign-off limits plan 50,000 cells for the tile and 34,000 for the top
+level, and allow synthesis 1.5 times that.

@@ -1,0 +1,104 @@
+# ==============================================================================
+# Makefile
+# Build targets of taygete-cta
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+OPENROAD  ?= openroad
+PYTHON    ?= python3
+
+# The platform's list is replaced on the command line, because the platform
+# sets it after the design configuration. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on new content and never on a new date.
+define update_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Agent tile
+# ------------------------------------------------------------------------------
+
+# The tile's sources are the ones its design description lists.
+TILE_RTL     ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/cta_tile.json"))["files"]))')
+TILE_WORK    ?= build/cta_tile
+TILE_RESULTS := $(TILE_WORK)/results/asap7/cta_tile/base
+TILE_STAMPS  := $(TILE_WORK)/stamps
+
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/cta_tile/config.mk \
+  PROJECT_DIR=$(CURDIR) \
+  WORK_HOME=$(abspath $(TILE_WORK)) \
+  TILE_RTL="$(abspath $(TILE_RTL))" \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+TILE_SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-check tile-check-fault tile-image
+
+tile-synth:     $(TILE_RESULTS)/1_synth.odb
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-place:     $(TILE_RESULTS)/3_place.odb
+
+# Synthesis
+$(TILE_STAMPS)/synth: FORCE
+	$(call update_stamp,$(TILE_RTL) flow/cta_tile/config.mk constraints/cta_tile.sdc flow/lib/synth.tcl,$(TILE_SETTINGS))
+
+$(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth
+	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan, macros, pins, taps, scan flops and power grid
+$(TILE_STAMPS)/floorplan: $(TILE_RESULTS)/1_synth.odb FORCE
+	$(call update_stamp,$(TILE_RESULTS)/1_2_yosys.v flow/cta_tile/config.mk constraints/cta_tile.sdc flow/cta_tile/floorplan.tcl flow/cta_tile/pdn.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl,$(TILE_SETTINGS))
+
+# The macros are placed by the floorplan script in the tap step, so the
+# platform's macro placer is passed over.
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan
+	$(TILE_ORFS) do-2_1_floorplan
+	cp $(TILE_RESULTS)/2_1_floorplan.odb $(TILE_RESULTS)/2_2_floorplan_macro.odb
+	$(TILE_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Placement
+$(TILE_STAMPS)/place: $(TILE_RESULTS)/2_floorplan.odb FORCE
+	$(call update_stamp,$(TILE_RESULTS)/2_floorplan.odb flow/cta_tile/config.mk flow/cta_tile/place.tcl flow/lib/report.tcl,$(TILE_SETTINGS))
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place
+	$(TILE_ORFS) do-place
+
+# Floorplan and scan check of the placed tile
+TILE_CHECK = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+
+tile-check: $(TILE_RESULTS)/3_place.odb
+	$(TILE_CHECK) RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(abspath $<)
+
+# The check must fail on a copy with one mesh-stop pin moved to the north edge.
+TILE_FAULT := $(TILE_WORK)/check/moved_pin
+
+tile-check-fault: $(TILE_RESULTS)/3_place.odb
+	@mkdir -p $(dir $(TILE_FAULT))
+	printf '%s\n' 'read_db $<' \
+	  'place_pin -pin_name ms_req_valid -layer M5 -location {20 132} -pin_size {0.024 0.192} -force_to_die_boundary' \
+	  'write_db $(TILE_FAULT).odb' > $(TILE_FAULT).tcl
+	$(OPENROAD) -no_init -no_splash -exit $(TILE_FAULT).tcl
+	if $(TILE_CHECK) RUN_LOG_NAME_STEM=check_fault CHECK_ODB=$(abspath $(TILE_FAULT).odb); then \
+	  echo "floorplan check passed a moved pin"; exit 1; fi
+	@echo "floorplan check caught the moved pin"
+
+# Placement picture
+tile-image: $(TILE_WORK)/cta_tile_place.png
+
+$(TILE_WORK)/cta_tile_place.png: $(TILE_RESULTS)/3_place.odb
+	printf '%s\n' 'read_db $(abspath $<)' 'save_image -width 500 $(abspath $@)' > $(TILE_WORK)/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(TILE_WORK)/image.tcl
+include flow/cta_cluster/cluster.mk

@@ -1,0 +1,48 @@
+# ==============================================================================
+# cta_cluster.toml
+# Sign-off configuration of the cluster top level
+# ==============================================================================
+
+include = "signoff/cta_cluster.limits.toml"
+design  = "designs/cta_cluster.json"
+
+[files]
+synth = "build/cta_cluster/results/asap7/cta_cluster/base/1_2_yosys.v"
+odb   = "build/cta_cluster/results/asap7/cta_cluster/base/6_final.odb"
+gds   = "build/cta_cluster/results/asap7/cta_cluster/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cta_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cta_cluster.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+[[macro]]
+name = "cta_tile"
+lef  = "build/cta_tile/views/cta_tile.lef"
+gds  = "build/cta_tile/results/asap7/cta_tile/base/6_final.gds"
+lib  = { slow = "build/cta_tile/views/cta_tile_ss.lib", typical = "build/cta_tile/views/cta_tile_tt.lib", fast = "build/cta_tile/views/cta_tile_ff.lib" }
