@@ -102,3 +102,39 @@ $(TILE_WORK)/cta_tile_place.png: $(TILE_RESULTS)/3_place.odb
 	printf '%s\n' 'read_db $(abspath $<)' 'save_image -width 500 $(abspath $@)' > $(TILE_WORK)/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(TILE_WORK)/image.tcl
 include flow/cta_cluster/cluster.mk
+
+# Constraint, macro and supply check of the placed tile. A constraint that
+# matches nothing only warns in OpenSTA, so the log is searched for it.
+TILE_FLOW_CHECK = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl
+
+tile-flow-check: $(TILE_RESULTS)/3_place.odb
+	$(TILE_FLOW_CHECK) RUN_LOG_NAME_STEM=check_flow CHECK_ODB=$(abspath $<) \
+	  CHECK_SDC=$(CURDIR)/constraints/cta_tile.sdc
+	! grep -E 'STA-[0-9]+\].*(not found|matched nothing|no match)' $(TILE_WORK)/logs/asap7/cta_tile/base/check_flow.log
+
+# The check must fail on constraints that name a port the tile lacks.
+tile-flow-check-fault: $(TILE_RESULTS)/3_place.odb
+	@mkdir -p $(TILE_WORK)/check
+	{ cat constraints/cta_tile.sdc; echo 'set_input_delay 10 -clock clk [get_ports no_such_port]'; } \
+	  > $(TILE_WORK)/check/unmatched.sdc
+	if $(TILE_FLOW_CHECK) RUN_LOG_NAME_STEM=check_flow_fault CHECK_ODB=$(abspath $<) \
+	  CHECK_SDC=$(abspath $(TILE_WORK)/check/unmatched.sdc) && \
+	  ! grep -E 'STA-[0-9]+\].*(not found|matched nothing|no match)' \
+	  $(TILE_WORK)/logs/asap7/cta_tile/base/check_flow_fault.log; then \
+	  echo "flow check passed an unmatched constraint"; exit 1; fi
+	@echo "flow check caught the unmatched constraint"
+
+# ------------------------------------------------------------------------------
+# Verification
+# ------------------------------------------------------------------------------
+
+.PHONY: test-home model ci
+
+test-home:
+	bash tests/home/run.sh
+
+model:
+	$(MAKE) -C model model
+
+ci:
+	bash scripts/ci.sh

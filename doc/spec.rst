@@ -552,3 +552,47 @@ write buffers (1,036) and the row ages (896). One thread fewer saves about
 which the crossbar's order FIFOs (8 x 32 entries of 24 bits) are about 80%.
 The sign-off limits plan 50,000 cells for the tile and 34,000 for the top
 level, and allow synthesis 1.5 times that.
+
+14 Models
+=========
+
+14.1 Murphi models
+------------------
+
+Two Murphi models are checked by ``make model`` with rumur. Both check
+ownership, data, order and deadlock, and each rule that they rely on is shown
+to matter by a copy of the model with that rule turned off, which must fail.
+
+The message model has two tiles, one line homed at tile 0, two threads, two
+outstanding entries, two places per home and a fabric skew of two cycles,
+with every path collapsed to one cycle and one core reset per run. It leaves
+out request and response credits, issue pacing and the check-slot limit,
+and with one home it does not exercise the round robin between homes. It
+passes with 307,000 states in 159 s. With the check delay below the fabric's
+skew, with a load's entry freed at its data, or with a fabric that keeps its
+requests across a reset, it fails.
+
+The pipeline model follows the home cycle by cycle with its tables, the write
+buffer and both stall rules. Versions are 3 bits with a window of 2, a
+quarter of the range as 64 is of 256. It has one line, one bank of two rows
+of two bytes, and one live load, and it leaves out the queue, credits, parity,
+sequence and counters. It passes with 15.4 million states in 92 s, and fails
+without stall rule 2, without clamping, or without row ages.
+
+14.2 Results
+------------
+
+The models settled the following points, which the sections above state.
+
+- A check right behind a commit to its row waits two cycles, one cycle later
+  it waits one, and stage 0 is never held more than two cycles in a row.
+- Stall rule 2 holds only records that read the bank's SRAMs.
+- The empty flag is cleared by the first commit whatever its mask, so
+  correctness depends on the image pass writing every row in full before any
+  load is issued, which ``cfg_go`` ensures.
+
+Each counterexample is a directed case of the home in ``tests/cases``,
+generated with the Python reference model ``model/cta_ref.py``: lost commit,
+untouched bytes, row age, check before its commit and tag reuse. The last two
+expect an error on a legal load, to show the hazard that the tile must
+prevent.

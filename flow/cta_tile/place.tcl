@@ -17,6 +17,9 @@ repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -repair_tns 100 \
 detailed_placement
 optimize_mirroring
 check_placement
+
+# Buffers from repair have no supply connection until the rules run again.
+global_connect
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

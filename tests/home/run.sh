@@ -1,0 +1,26 @@
+#!/bin/bash
+# ==============================================================================
+# run.sh
+# Builds and runs the home unit testbench
+# ==============================================================================
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/home_tb}
+mkdir -p "$build"
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  --top-module cta_home_tb -Mdir "$build" -o cta_home_tb \
+  "$root/rtl/cta_pkg.sv" \
+  "$root/rtl/models/fakeram7_64x256.sv" \
+  "$root/rtl/cta_shadow_ram.sv" \
+  "$root"/rtl/cta_home_*.sv \
+  "$root/rtl/cta_home.sv" \
+  "$root/tests/home/cta_home_tb.sv" > "$build/build.log" 2>&1 \
+  || { tail -40 "$build/build.log"; exit 1; }
+
+# Cases are read relative to the repository root
+cd "$root"
+"$build/cta_home_tb" +period_ns=1.111 "$@" | tee "$build/run.log"
+grep -v "^- " "$build/run.log" | tail -1 | grep -q "^BENCH PASS$"
