@@ -98,9 +98,9 @@ tile-check-fault: $(TILE_RESULTS)/3_place.odb
 # Placement picture
 tile-image: $(TILE_WORK)/cta_tile_place.png
 
-$(TILE_WORK)/cta_tile_place.png: $(TILE_RESULTS)/3_place.odb
-	printf '%s\n' 'read_db $(abspath $<)' 'save_image -width 500 $(abspath $@)' > $(TILE_WORK)/image.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(TILE_WORK)/image.tcl
+$(TILE_WORK)/cta_tile_place.png: $(TILE_RESULTS)/3_place.odb scripts/layout_image.tcl
+	IMAGE_ODB=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 include flow/cta_cluster/cluster.mk
 
 # Constraint, macro and supply check of the placed tile. A constraint that

@@ -1,0 +1,28 @@
+.. ============================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ============================================================================
+
+=================
+taygete-cta runs
+=================
+
+1 Table
+=======
+
+Every run that decided something is listed below, failed ones too. Timing is
+at the SS corner (0.63 V, 100 C) with 5% derates, 33 ps setup uncertainty,
+ideal clocks and placement parasitics; hold is at FF. Overflow is the global
+placer's final overflow. No run has reached routing, so there is no DRC
+count yet. The commit is the one whose files the run used.
+
+========= ========= ========== ========= ========= ========== ======== ========== ======== ============= =================
+run       level     stage      WNS (ps)  TNS (ps)  hold (ps)  overflow DRC        cells    area (um2)    commit
+========= ========= ========== ========= ========= ========== ======== ========== ======== ============= =================
+tile-p1   cta_tile  legalize   --        --        --         --       --         --       --            before 90f78a9
+tile-p2   cta_tile  place      +10.2     0         --         --       --         40,005   6,301         before 90f78a9
+tile-p3   cta_tile  place      +27.5     0         -3.1       0.195    --         40,134   6,328         90f78a9
+tile-p4   cta_tile  place      +27.5     0         -3.1       0.195    --         40,134   6,328         14a981c
+========= ========= ========== ========= ========= ========== ======== ========== ======== ============= =================
+
+Area is standard-cell area without taps; the four SRAMs add 6,224 um2.
