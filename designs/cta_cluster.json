@@ -22,22 +22,69 @@
     "rtl/cta_cluster.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": true}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "cta_cluster_tb",
-    "files": ["tb/cta_tb_axi_master.sv", "tb/cta_tb_fabric.sv", "tb/cta_cluster_tb.sv"],
+    "files": [
+      "tb/cta_tb_axi_master.sv",
+      "tb/cta_tb_fabric.sv",
+      "tb/cta_cluster_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hot_line",
+      "+test=hot_home",
+      "+test=faults",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=both_resets",
+      "+test=registers",
+      "+test=image_hold",
+      "+test=workload +seed=2 +align=1",
+      "+test=hot_line +seed=3 +align=0",
+      "+test=faults +seed=4 +align=0"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cta_ref.py",
-  "macros": ["fakeram7_64x256", "cta_tile"],
+  "macros": [
+    "fakeram7_64x256",
+    "cta_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cta_cluster/config.mk", "sdc": ["constraints/cta_cluster.sdc"]},
-  "goal": {"figure": "bench_requests_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cta_cluster/config.mk",
+    "sdc": [
+      "constraints/cta_cluster.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
