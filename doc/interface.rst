@@ -107,7 +107,7 @@ field       bits    content
 type        [1:0]   ``01`` load, ``10`` store; other codes are never sent
 address     [41:2]  physical address of the lowest byte in the mask
 mask        [57:42] byte mask within the 16-byte chunk; bit k is byte k
-tag         [62:58] ``{thread[1:0], entry[2:0]}``
+tag         [62:58] ``{generation, thread, entry[2:0]}`` (Section 3.7)
 data        [190:63] store data, byte k at ``[63+8k+7:63+8k]``; zero for a load
 parity      [191]   even parity over bits [190:0]
 =========== ======= ===========================================================
@@ -133,8 +133,8 @@ data        [143:16] load data, byte k at ``[16+8k+7:16+8k]``; don't care for an
 
 A response is taken by the tile's thread that owns the tag. A response is
 dropped, and counted in the tile's ``DROPPED`` register, when its tag is not
-outstanding, when its type does not match the outstanding request, or when its
-type code is ``00`` or ``11``. A response with a non-zero status completes its
+outstanding, when its generation differs from the entry's, when its type does
+not match the outstanding request, or when its type code is ``00`` or ``11``. A response with a non-zero status completes its
 request as usual and is counted in ``FABRIC``.
 
 3.3 Credits
@@ -188,10 +188,31 @@ of Section 5.3. The home of line ``n`` is tile ``n[2:0]``. Line ``n`` is line
 3.6 Store data
 --------------
 
-Every byte of a store carries the store code
-``{tile[2:0], thread[1:0], sequence[2:0]}``, where ``sequence`` counts the
-stores of that thread since the start of the run. A load whose byte matches
+Every byte of a store carries the 8-bit store code
+``{tile[2:0], thread, sequence}``. The thread field has ``TW`` bits (Section
+3.7) and the sequence field the remaining ``5 - TW`` bits, the low bits of the
+count of stores of that thread since the start of the run. With two threads
+the code is ``{tile[2:0], thread[0], sequence[3:0]}``. A load whose byte matches
 neither the last nor an allowed earlier value is reported as an error.
+
+3.7 Tag
+-------
+
+The 5-bit tag names the outstanding entry. Its fields depend on the number of
+threads per tile, so that every bit carries information.
+
+========== ============ ================== ================================================
+THREADS    entry        thread             generation
+========== ============ ================== ================================================
+1          [2:0]        none (TW = 0)      [4:3]
+2          [2:0]        [3] (TW = 1)       [4]
+3          [2:0]        [4:3] (TW = 2)     none
+========== ============ ================== ================================================
+
+The generation counts the allocations of the entry modulo ``2^(2 - TW)``. It
+is zero for the first allocation after reset. A response that carries the
+entry's number but another generation belongs to an earlier request of that
+entry and is dropped.
 
 4 Record interface between tiles and crossbar
 =============================================

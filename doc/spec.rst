@@ -120,8 +120,9 @@ Half of the requests are therefore loads, and each chunk byte range of 1 to
 2.3 Store data
 --------------
 
-A store writes the store code ``{tile, thread, sequence[2:0]}`` to every byte
-in its mask. The thread's store sequence starts at zero at START and counts
+A store writes the store code of interface specification Section 3.6
+(``{tile, thread[0], sequence[3:0]}`` with two threads) to every byte in its
+mask. The thread's store sequence starts at zero at START and counts
 every store that the thread sends, image stores included.
 
 2.4 Outstanding table
@@ -171,7 +172,8 @@ mesh stop's credits, 5 bits, and is decremented for each request sent.
 
 The response port register captures ``ms_rsp_valid`` and ``ms_rsp_data``. The
 response is then written into one of two response slots, from which it is
-steered by ``tag[4:3]`` to its thread. A store acknowledge is always taken in
+steered to its thread by the tag's thread field (interface specification
+Section 3.7). A store acknowledge is always taken in
 the cycle after the port register. Load data is taken when the record source
 has a free check slot, and waits in its response slot otherwise. A credit is
 returned on ``ms_rsp_credit`` in the cycle after a slot is freed.

@@ -6,84 +6,86 @@
 module cta_mesh_port
   import cta_pkg::*;
 (
-  input  logic                                 clk,
-  input  logic                                 rst_n,
-  input  logic [2:0]                           tile_id,
-  input  logic [25:0]                          base,
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic [2:0]                              tile_id,
+  input  logic [25:0]                             base,
 
   // Mesh stop
-  output logic                                 ms_req_valid,
-  output logic [REQ_W-1:0]                     ms_req_data,
-  input  logic                                 ms_req_credit,
-  input  logic                                 ms_rsp_valid,
-  input  logic [RSP_W-1:0]                     ms_rsp_data,
-  output logic                                 ms_rsp_credit,
+  output logic                                    ms_req_valid,
+  output logic [REQ_W-1:0]                        ms_req_data,
+  input  logic                                    ms_req_credit,
+  input  logic                                    ms_rsp_valid,
+  input  logic [RSP_W-1:0]                        ms_rsp_data,
+  output logic                                    ms_rsp_credit,
 
   // Thread requests
-  output logic [$clog2(WINDOW)-1:0]            window,
-  input  logic [THREADS-1:0]                   request_ready,
-  output logic [THREADS-1:0]                   request_take,
-  input  logic [THREADS-1:0]                   request_load,
-  input  logic [THREADS-1:0][7:0]              request_line,
-  input  logic [THREADS-1:0][1:0]              request_chunk,
-  input  logic [THREADS-1:0][3:0]              request_first,
-  input  logic [THREADS-1:0][3:0]              request_last,
-  input  logic [THREADS-1:0][15:0]             request_mask,
-  input  logic [THREADS-1:0][2:0]              request_entry,
-  input  logic [THREADS-1:0][2:0]              request_sequence,
-  input  logic [THREADS-1:0]                   request_parity,
+  output logic [$clog2(WINDOW)-1:0]               window,
+  input  logic [THREADS-1:0]                      request_ready,
+  output logic [THREADS-1:0]                      request_take,
+  input  logic [THREADS-1:0]                      request_load,
+  input  logic [THREADS-1:0][7:0]                 request_line,
+  input  logic [THREADS-1:0][1:0]                 request_chunk,
+  input  logic [THREADS-1:0][3:0]                 request_first,
+  input  logic [THREADS-1:0][3:0]                 request_last,
+  input  logic [THREADS-1:0][15:0]                request_mask,
+  input  logic [THREADS-1:0][2:0]                 request_entry,
+  input  logic [THREADS-1:0][1:0]                 request_generation,
+  input  logic [THREADS-1:0][4-TW:0]              request_sequence,
+  input  logic [THREADS-1:0]                      request_parity,
 
   // Request sent
-  output logic                                 send_valid,
-  output logic                                 send_load,
-  output logic [1:0]                           send_thread,
-  output logic [2:0]                           send_entry,
-  output logic [7:0]                           send_line,
-  output logic [1:0]                           send_chunk,
-  output logic [3:0]                           send_first,
-  output logic [3:0]                           send_last,
+  output logic                                    send_valid,
+  output logic                                    send_load,
+  output logic [1:0]                              send_thread,
+  output logic [2:0]                              send_entry,
+  output logic [7:0]                              send_line,
+  output logic [1:0]                              send_chunk,
+  output logic [3:0]                              send_first,
+  output logic [3:0]                              send_last,
 
   // Outstanding tables
-  input  logic [THREADS-1:0][ENTRIES-1:0]      entry_busy,
-  input  logic [THREADS-1:0][ENTRIES-1:0]      entry_load,
-  input  logic [THREADS-1:0][ENTRIES-1:0]      entry_answered,
-  input  logic [THREADS-1:0][ENTRIES-1:0][7:0] entry_line,
-  input  logic [THREADS-1:0][ENTRIES-1:0][1:0] entry_chunk,
-  input  logic [THREADS-1:0][ENTRIES-1:0][3:0] entry_first,
-  input  logic [THREADS-1:0][ENTRIES-1:0][3:0] entry_last,
-  input  logic [THREADS-1:0][ENTRIES-1:0][2:0] entry_sequence,
+  input  logic [THREADS-1:0][ENTRIES-1:0]         entry_busy,
+  input  logic [THREADS-1:0][ENTRIES-1:0]         entry_load,
+  input  logic [THREADS-1:0][ENTRIES-1:0]         entry_answered,
+  input  logic [THREADS-1:0][ENTRIES-1:0][7:0]    entry_line,
+  input  logic [THREADS-1:0][ENTRIES-1:0][1:0]    entry_chunk,
+  input  logic [THREADS-1:0][ENTRIES-1:0][3:0]    entry_first,
+  input  logic [THREADS-1:0][ENTRIES-1:0][3:0]    entry_last,
+  input  logic [THREADS-1:0][ENTRIES-1:0][4-TW:0] entry_sequence,
+  input  logic [THREADS-1:0][ENTRIES-1:0][1:0]    entry_generation,
 
   // Store acknowledge, which is also the commit
-  output logic                                 commit_valid,
-  output logic [1:0]                           commit_thread,
-  output logic [2:0]                           commit_entry,
-  output logic [7:0]                           commit_line,
-  output logic [1:0]                           commit_chunk,
-  output logic [3:0]                           commit_first,
-  output logic [3:0]                           commit_last,
-  output logic [2:0]                           commit_sequence,
-  output logic [TILES-1:0]                     commit_home,
-  output logic                                 acknowledge_pending,
+  output logic                                    commit_valid,
+  output logic [1:0]                              commit_thread,
+  output logic [2:0]                              commit_entry,
+  output logic [7:0]                              commit_line,
+  output logic [1:0]                              commit_chunk,
+  output logic [3:0]                              commit_first,
+  output logic [3:0]                              commit_last,
+  output logic [4-TW:0]                           commit_sequence,
+  output logic [TILES-1:0]                        commit_home,
+  output logic                                    acknowledge_pending,
 
   // Load data
-  output logic                                 answer_valid,
-  output logic [1:0]                           answer_thread,
-  output logic [2:0]                           answer_entry,
-  output logic                                 data_valid,
-  output logic [1:0]                           data_thread,
-  output logic [2:0]                           data_entry,
-  output logic [7:0]                           data_line,
-  output logic [1:0]                           data_chunk,
-  output logic [3:0]                           data_first,
-  output logic [3:0]                           data_last,
-  output logic [$clog2(CHECK_DELAY+1)-1:0]     data_age,
-  output logic [127:0]                         data_value,
-  input  logic                                 data_take,
+  output logic                                    answer_valid,
+  output logic [1:0]                              answer_thread,
+  output logic [2:0]                              answer_entry,
+  output logic                                    data_valid,
+  output logic [1:0]                              data_thread,
+  output logic [2:0]                              data_entry,
+  output logic [7:0]                              data_line,
+  output logic [1:0]                              data_chunk,
+  output logic [3:0]                              data_first,
+  output logic [3:0]                              data_last,
+  output logic [$clog2(CHECK_DELAY+1)-1:0]        data_age,
+  output logic [127:0]                            data_value,
+  input  logic                                    data_take,
 
   // Status
-  output logic                                 dropped,
-  output logic                                 fabric,
-  output logic                                 idle
+  output logic                                    dropped,
+  output logic                                    fabric,
+  output logic                                    idle
 );
 
   // ---------------------------------------------------------------------------
@@ -93,6 +95,8 @@ module cta_mesh_port
   localparam int WINDOW_W = $clog2(WINDOW);
   localparam int AGE_W    = $clog2(CHECK_DELAY + 1);
   localparam int CREDIT_W = 5;
+
+  localparam logic [1:0] THREAD_MASK = 2'((1 << TW) - 1);
 
   // ---------------------------------------------------------------------------
   // Issue window and arbitration
@@ -142,11 +146,13 @@ module cta_mesh_port
   // Request flit
   // ---------------------------------------------------------------------------
 
-  logic [15:0]  send_mask;
-  logic [2:0]   send_sequence;
-  logic         send_parity;
-  logic [7:0]   send_code;
-  logic [127:0] send_data;
+  logic [15:0]   send_mask;
+  logic [1:0]    send_generation;
+  logic [4-TW:0] send_sequence;
+  logic          send_parity;
+  logic [1:0]    send_tag_high;
+  logic [7:0]    send_code;
+  logic [127:0]  send_data;
 
   always_comb begin
     send_load     = 1'b0;
@@ -156,9 +162,10 @@ module cta_mesh_port
     send_chunk    = 2'd0;
     send_first    = 4'd0;
     send_last     = 4'd0;
-    send_mask     = 16'd0;
-    send_sequence = 3'd0;
-    send_parity   = 1'b0;
+    send_mask       = 16'd0;
+    send_generation = 2'd0;
+    send_sequence   = '0;
+    send_parity     = 1'b0;
     for (int t = 0; t < THREADS; t++) begin
       if (taken[t]) begin
         send_load     = request_load[t];
@@ -168,14 +175,17 @@ module cta_mesh_port
         send_chunk    = request_chunk[t];
         send_first    = request_first[t];
         send_last     = request_last[t];
-        send_mask     = request_mask[t];
-        send_sequence = request_sequence[t];
-        send_parity   = request_parity[t];
+        send_mask       = request_mask[t];
+        send_generation = request_generation[t];
+        send_sequence   = request_sequence[t];
+        send_parity     = request_parity[t];
       end
     end
   end
 
-  assign send_code = {tile_id, send_thread, send_sequence};
+  // Tag and store code pack the thread into its low TW bits
+  assign send_tag_high = (send_generation << TW) | send_thread;
+  assign send_code     = {tile_id, (5'(send_thread) << (5 - TW)) | 5'(send_sequence)};
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
@@ -196,7 +206,7 @@ module cta_mesh_port
       ms_req_data[REQ_TYPE_LO +: 2]   <= send_load ? REQ_LOAD : REQ_STORE;
       ms_req_data[REQ_ADDR_LO +: 40]  <= {base, send_line, send_chunk, send_first};
       ms_req_data[REQ_MASK_LO +: 16]  <= send_mask;
-      ms_req_data[REQ_TAG_LO +: 5]    <= {send_thread, send_entry};
+      ms_req_data[REQ_TAG_LO +: 5]    <= {send_tag_high, send_entry};
       ms_req_data[REQ_DATA_LO +: 128] <= send_data;
       ms_req_data[REQ_PARITY]         <= send_parity;
     end
@@ -225,10 +235,12 @@ module cta_mesh_port
   logic             response_valid;
   logic [RSP_W-1:0] response;
   logic [1:0]       response_type;
+  logic [1:0]       response_tag_high;
+  logic [1:0]       response_generation;
   logic [1:0]       response_thread;
   logic [2:0]       response_entry;
-  logic [4:0]       response_tag;
-  logic             hit_busy;
+  logic [4:0]       response_index;
+  logic             hit_current;
   logic             hit_load;
   logic             hit_answered;
   logic             acknowledge_ok;
@@ -242,65 +254,78 @@ module cta_mesh_port
     response       <= ms_rsp_data;
   end
 
-  // Entries are looked up by tag, with unused thread numbers reading as free.
-  // Homes are decoded ahead of the lookup, to keep a compare off the commit
-  // path into the record queues.
+  // Entries are looked up by thread and entry, with unused thread numbers
+  // reading as free. Homes and generation matches are decoded ahead of the
+  // lookup, to keep compares off the commit path into the record queues.
   logic [4*ENTRIES-1:0] tag_busy;
+  logic [4*ENTRIES-1:0] tag_current;
+  logic [1:0]           tag_generation [4*ENTRIES];
   logic [4*ENTRIES-1:0] tag_load;
   logic [4*ENTRIES-1:0] tag_answered;
   logic [7:0]           tag_line     [4*ENTRIES];
   logic [1:0]           tag_chunk    [4*ENTRIES];
   logic [3:0]           tag_first    [4*ENTRIES];
   logic [3:0]           tag_last     [4*ENTRIES];
-  logic [2:0]           tag_sequence [4*ENTRIES];
+  logic [4-TW:0]        tag_sequence [4*ENTRIES];
   logic [TILES-1:0]     tag_home     [4*ENTRIES];
 
   for (genvar t = 0; t < 4; t++) begin : g_tag
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       if (t < THREADS) begin : g_thread
-        assign tag_busy[t*ENTRIES+e]     = entry_busy[t][e];
-        assign tag_load[t*ENTRIES+e]     = entry_load[t][e];
-        assign tag_answered[t*ENTRIES+e] = entry_answered[t][e];
-        assign tag_line[t*ENTRIES+e]     = entry_line[t][e];
-        assign tag_chunk[t*ENTRIES+e]    = entry_chunk[t][e];
-        assign tag_first[t*ENTRIES+e]    = entry_first[t][e];
-        assign tag_last[t*ENTRIES+e]     = entry_last[t][e];
-        assign tag_sequence[t*ENTRIES+e] = entry_sequence[t][e];
+        assign tag_busy[t*ENTRIES+e]       = entry_busy[t][e];
+        assign tag_generation[t*ENTRIES+e] = entry_generation[t][e];
+        assign tag_load[t*ENTRIES+e]       = entry_load[t][e];
+        assign tag_answered[t*ENTRIES+e]   = entry_answered[t][e];
+        assign tag_line[t*ENTRIES+e]       = entry_line[t][e];
+        assign tag_chunk[t*ENTRIES+e]      = entry_chunk[t][e];
+        assign tag_first[t*ENTRIES+e]      = entry_first[t][e];
+        assign tag_last[t*ENTRIES+e]       = entry_last[t][e];
+        assign tag_sequence[t*ENTRIES+e]   = entry_sequence[t][e];
         for (genvar h = 0; h < TILES; h++) begin : g_home
           assign tag_home[t*ENTRIES+e][h] = (entry_line[t][e][2:0] == 3'(h));
         end
       end else begin : g_none
-        assign tag_busy[t*ENTRIES+e]     = 1'b0;
-        assign tag_load[t*ENTRIES+e]     = 1'b0;
-        assign tag_answered[t*ENTRIES+e] = 1'b0;
-        assign tag_line[t*ENTRIES+e]     = 8'd0;
-        assign tag_chunk[t*ENTRIES+e]    = 2'd0;
-        assign tag_first[t*ENTRIES+e]    = 4'd0;
-        assign tag_last[t*ENTRIES+e]     = 4'd0;
-        assign tag_sequence[t*ENTRIES+e] = 3'd0;
-        assign tag_home[t*ENTRIES+e]     = '0;
+        assign tag_busy[t*ENTRIES+e]       = 1'b0;
+        assign tag_generation[t*ENTRIES+e] = 2'd0;
+        assign tag_load[t*ENTRIES+e]       = 1'b0;
+        assign tag_answered[t*ENTRIES+e]   = 1'b0;
+        assign tag_line[t*ENTRIES+e]       = 8'd0;
+        assign tag_chunk[t*ENTRIES+e]      = 2'd0;
+        assign tag_first[t*ENTRIES+e]      = 4'd0;
+        assign tag_last[t*ENTRIES+e]       = 4'd0;
+        assign tag_sequence[t*ENTRIES+e]   = '0;
+        assign tag_home[t*ENTRIES+e]       = '0;
       end
     end
   end
 
-  assign response_type   = response[RSP_TYPE_LO +: 2];
-  assign response_thread = response[RSP_TAG_LO + 3 +: 2];
-  assign response_entry  = response[RSP_TAG_LO +: 3];
+  assign response_type       = response[RSP_TYPE_LO +: 2];
+  assign response_tag_high   = response[RSP_TAG_LO + 3 +: 2];
+  assign response_generation = response_tag_high >> TW;
+  assign response_thread     = response_tag_high & THREAD_MASK;
+  assign response_entry      = response[RSP_TAG_LO +: 3];
 
-  assign response_tag    = response[RSP_TAG_LO +: 5];
-  assign hit_busy        = tag_busy[response_tag];
-  assign hit_load        = tag_load[response_tag];
-  assign hit_answered    = tag_answered[response_tag];
-  assign commit_line     = tag_line[response_tag];
-  assign commit_chunk    = tag_chunk[response_tag];
-  assign commit_first    = tag_first[response_tag];
-  assign commit_last     = tag_last[response_tag];
-  assign commit_sequence = tag_sequence[response_tag];
-  assign commit_home     = tag_home[response_tag];
+  always_comb begin
+    for (int i = 0; i < 4 * ENTRIES; i++) begin
+      tag_current[i] = tag_busy[i] && (tag_generation[i] == response_generation);
+    end
+  end
 
+  assign response_index  = {response_thread, response_entry};
+  assign hit_current     = tag_current[response_index];
+  assign hit_load        = tag_load[response_index];
+  assign hit_answered    = tag_answered[response_index];
+  assign commit_line     = tag_line[response_index];
+  assign commit_chunk    = tag_chunk[response_index];
+  assign commit_first    = tag_first[response_index];
+  assign commit_last     = tag_last[response_index];
+  assign commit_sequence = tag_sequence[response_index];
+  assign commit_home     = tag_home[response_index];
+
+  // A response that carries another generation misses and is dropped
   assign acknowledge_pending = response_valid && (response_type == RSP_ACK);
-  assign acknowledge_ok      = acknowledge_pending && hit_busy && !hit_load;
-  assign data_ok             = response_valid && (response_type == RSP_DATA) && hit_busy && hit_load
+  assign acknowledge_ok      = acknowledge_pending && hit_current && !hit_load;
+  assign data_ok             = response_valid && (response_type == RSP_DATA) && hit_current && hit_load
                              && !hit_answered && slot_space;
 
   assign commit_valid  = acknowledge_ok;

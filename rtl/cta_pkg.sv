@@ -20,6 +20,7 @@ package cta_pkg;
   localparam int CHECK_SLOTS    = 4;
   localparam int VERSION_WINDOW = 64;
   localparam int FIFO_DEPTH     = TILES * PENDING;
+  localparam int TW             = $clog2(THREADS);
 
   localparam int REQ_W          = 192;
   localparam int RSP_W          = 144;

@@ -30,7 +30,7 @@ module cta_rec_source
   input  logic [1:0]                      commit_chunk,
   input  logic [3:0]                      commit_first,
   input  logic [3:0]                      commit_last,
-  input  logic [2:0]                      commit_sequence,
+  input  logic [4-TW:0]                   commit_sequence,
   input  logic [TILES-1:0]                commit_home,
   input  logic                            acknowledge_pending,
 
@@ -74,22 +74,23 @@ module cta_rec_source
   // Constants and types
   // ---------------------------------------------------------------------------
 
-  localparam int AGE_W   = $clog2(CHECK_DELAY + 1);
-  localparam int SLOT_W  = $clog2(CHECK_SLOTS);
-  localparam int PLACE_W = $clog2(PENDING);
-  localparam int COUNT_W = $clog2(PENDING + 1);
+  localparam int AGE_W    = $clog2(CHECK_DELAY + 1);
+  localparam int SLOT_W   = $clog2(CHECK_SLOTS);
+  localparam int PLACE_W  = $clog2(PENDING);
+  localparam int COUNT_W  = $clog2(PENDING + 1);
+  localparam int DETAIL_W = (5 - TW > SLOT_W + 1) ? 5 - TW : SLOT_W + 1;
 
   // The detail field holds the store sequence of a commit, and the long flag
   // and check slot of a check.
   typedef struct packed {
-    logic [1:0] kind;
-    logic [1:0] thread;
-    logic [2:0] entry;
-    logic [4:0] line;
-    logic [1:0] chunk;
-    logic [3:0] first;
-    logic [3:0] last;
-    logic [2:0] detail;
+    logic [1:0]          kind;
+    logic [1:0]          thread;
+    logic [2:0]          entry;
+    logic [4:0]          line;
+    logic [1:0]          chunk;
+    logic [3:0]          first;
+    logic [3:0]          last;
+    logic [DETAIL_W-1:0] detail;
   } record_t;
 
   // ---------------------------------------------------------------------------
@@ -288,7 +289,7 @@ module cta_rec_source
       response_record.chunk  = commit_chunk;
       response_record.first  = commit_first;
       response_record.last   = commit_last;
-      response_record.detail = commit_sequence;
+      response_record.detail = DETAIL_W'(commit_sequence);
     end else begin
       response_home          = release_home;
       response_record.kind   = REC_CHECK;
@@ -298,7 +299,7 @@ module cta_rec_source
       response_record.chunk  = slot_chunk[release_index];
       response_record.first  = slot_first[release_index];
       response_record.last   = slot_last[release_index];
-      response_record.detail = {slot_long[release_index], release_index};
+      response_record.detail = DETAIL_W'({slot_long[release_index], release_index});
     end
   end
 
@@ -311,7 +312,7 @@ module cta_rec_source
   assign request_record.chunk    = send_chunk;
   assign request_record.first    = send_first;
   assign request_record.last     = send_last;
-  assign request_record.detail   = 3'd0;
+  assign request_record.detail   = '0;
 
   // ---------------------------------------------------------------------------
   // Order events
@@ -501,7 +502,7 @@ module cta_rec_source
   end
 
   // Commit data is rebuilt from the store code
-  assign head_code = {tile_id, head.thread, head.detail};
+  assign head_code = {tile_id, (5'(head.thread) << (5 - TW)) | 5'(head.detail[4-TW:0])};
 
   always_comb begin
     head_data   = '0;
@@ -556,7 +557,7 @@ module cta_rec_source
       rec_out_data[REC_LINE_LO +: 5]    <= head.line;
       rec_out_data[REC_CHUNK_LO +: 2]   <= head.chunk;
       rec_out_data[REC_MASK_LO +: 16]   <= head_mask;
-      rec_out_data[REC_LONG]            <= (head.kind == REC_CHECK) && head.detail[2];
+      rec_out_data[REC_LONG]            <= (head.kind == REC_CHECK) && head.detail[SLOT_W];
       rec_out_data[REC_SEQ_LO +: 4]     <= launch_sequence;
       rec_out_data[REC_PARITY_LO +: 4]  <= head_parity;
       rec_out_data[REC_DATA_LO +: 128]  <= head_data;

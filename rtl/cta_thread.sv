@@ -36,7 +36,8 @@ module cta_thread
   output logic [3:0]                    request_last,
   output logic [15:0]                   request_mask,
   output logic [2:0]                    request_entry,
-  output logic [2:0]                    request_sequence,
+  output logic [1:0]                    request_generation,
+  output logic [4-TW:0]                 request_sequence,
   output logic                          request_parity,
 
   // Table updates
@@ -56,7 +57,8 @@ module cta_thread
   output logic [ENTRIES-1:0][1:0]       entry_chunk,
   output logic [ENTRIES-1:0][3:0]       entry_first,
   output logic [ENTRIES-1:0][3:0]       entry_last,
-  output logic [ENTRIES-1:0][2:0]       entry_sequence,
+  output logic [ENTRIES-1:0][4-TW:0]    entry_sequence,
+  output logic [ENTRIES-1:0][1:0]       entry_generation,
   output logic                          image_done
 );
 
@@ -69,6 +71,8 @@ module cta_thread
   localparam int                AGE_W        = $clog2(LONG_LIMIT + 2);
   localparam int                IMAGE_STORES = 128;
   localparam logic [1:0]        THREAD       = 2'(INDEX);
+  localparam logic [4:0]        THREAD_CODE  = 5'(INDEX << (5 - TW));
+  localparam int                GENERATION_W = 2 - TW;
   localparam logic [31:0]       TAPS         = 32'h8020_0003;
   localparam logic [WINDOW-1:0] ELIGIBLE     = ~((WINDOW'(1) << OFFSET) - WINDOW'(1));
 
@@ -76,15 +80,15 @@ module cta_thread
   // Request generator
   // ---------------------------------------------------------------------------
 
-  logic [31:0] lfsr;
-  logic [31:0] seed_mixed;
-  logic [31:0] lfsr_seed;
-  logic [31:0] lfsr_step;
-  logic [7:0]  image_index;
-  logic [2:0]  store_sequence;
-  logic        image_finished;
-  logic        prepared_image;
-  logic        prepared_random;
+  logic [31:0]   lfsr;
+  logic [31:0]   seed_mixed;
+  logic [31:0]   lfsr_seed;
+  logic [31:0]   lfsr_step;
+  logic [7:0]    image_index;
+  logic [4-TW:0] store_sequence;
+  logic          image_finished;
+  logic          prepared_image;
+  logic          prepared_random;
 
   // Galois form, shifting right, with the taps of x^32 + x^22 + x^2 + x + 1.
   // It steps for every request sent, image stores included.
@@ -117,9 +121,9 @@ module cta_thread
 
   always_ff @(posedge clk) begin
     if (start) begin
-      store_sequence <= 3'd0;
+      store_sequence <= '0;
     end else if (taken && !request_load) begin
-      store_sequence <= store_sequence + 3'd1;
+      store_sequence <= store_sequence + 1'b1;
     end
   end
 
@@ -151,6 +155,7 @@ module cta_thread
   logic               swap;
   logic [ENTRIES-1:0] entry_free;
   logic [2:0]         next_entry;
+  logic [1:0]         next_generation;
   logic               mask_odd;
   logic [7:0]         store_code;
   logic               next_parity;
@@ -200,9 +205,9 @@ module cta_thread
   // Flit parity without a tree: every store byte carries the same code, and
   // the type field always holds one set bit.
   assign mask_odd    = (next_first[0] == next_last[0]);
-  assign store_code  = {tile_id, THREAD, store_sequence};
+  assign store_code  = {tile_id, THREAD_CODE | 5'(store_sequence)};
   assign next_parity = 1'b1 ^ base_parity ^ (^next_line) ^ (^next_chunk) ^ (^next_first)
-                     ^ mask_odd ^ (^THREAD) ^ (^next_entry)
+                     ^ mask_odd ^ (^THREAD) ^ (^next_entry) ^ (^next_generation)
                      ^ (!next_load && mask_odd && (^store_code));
 
   // ---------------------------------------------------------------------------
@@ -225,15 +230,16 @@ module cta_thread
   end
 
   always_ff @(posedge clk) begin
-    request_load     <= next_load;
-    request_line     <= next_line;
-    request_chunk    <= next_chunk;
-    request_first    <= next_first;
-    request_last     <= next_last;
-    request_mask     <= next_mask;
-    request_entry    <= next_entry;
-    request_sequence <= store_sequence;
-    request_parity   <= next_parity;
+    request_load       <= next_load;
+    request_line       <= next_line;
+    request_chunk      <= next_chunk;
+    request_first      <= next_first;
+    request_last       <= next_last;
+    request_mask       <= next_mask;
+    request_entry      <= next_entry;
+    request_generation <= next_generation;
+    request_sequence   <= store_sequence;
+    request_parity     <= next_parity;
   end
 
   // One request per window, from the preferred cycle on
@@ -292,6 +298,38 @@ module cta_thread
         entry_sequence[e] <= request_sequence;
       end
     end
+  end
+
+  // Generation of each entry's latest request. The thread field fills the
+  // whole tag above the entry with three or more threads, leaving none.
+  if (GENERATION_W > 0) begin : g_generation
+    logic [ENTRIES-1:0][GENERATION_W-1:0] generation;
+    logic [GENERATION_W-1:0]              generation_step;
+
+    // Reset to all ones, so that the first allocation of an entry steps it
+    // to zero
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        generation <= '1;
+      end else begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (taken && request_entry == 3'(e)) begin
+            generation[e] <= GENERATION_W'(request_generation);
+          end
+        end
+      end
+    end
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      assign entry_generation[e] = 2'(generation[e]);
+    end
+
+    // The step wraps within the generation field before it is widened
+    assign generation_step = generation[next_entry] + GENERATION_W'(1);
+    assign next_generation = 2'(generation_step);
+  end else begin : g_none
+    assign entry_generation = '0;
+    assign next_generation  = 2'd0;
   end
 
   // Age since the request was sent, saturating above the limit

@@ -50,98 +50,100 @@ module cta_tile
   localparam int WINDOW_W = $clog2(WINDOW);
   localparam int AGE_W    = $clog2(CHECK_DELAY + 1);
 
-  logic                                 tile_reset_n;
-  logic [2:0]                           tile_number;
+  logic                                    tile_reset_n;
+  logic [2:0]                              tile_number;
 
-  logic                                 start;
-  logic                                 image_active;
-  logic                                 random_active;
-  logic [1:0]                           pattern;
-  logic [31:0]                          seed;
-  logic [25:0]                          base;
-  logic                                 base_parity;
-  logic [10:0]                          hot;
-  logic                                 clear;
+  logic                                    start;
+  logic                                    image_active;
+  logic                                    random_active;
+  logic [1:0]                              pattern;
+  logic [31:0]                             seed;
+  logic [25:0]                             base;
+  logic                                    base_parity;
+  logic [10:0]                             hot;
+  logic                                    clear;
 
-  logic [WINDOW_W-1:0]                  window;
-  logic [TILES-1:0]                     place_free;
-  logic [TILES-1:0]                     reserve_free;
-  logic [THREADS-1:0]                   request_ready;
-  logic [THREADS-1:0]                   request_take;
-  logic [THREADS-1:0]                   request_load;
-  logic [THREADS-1:0][7:0]              request_line;
-  logic [THREADS-1:0][1:0]              request_chunk;
-  logic [THREADS-1:0][3:0]              request_first;
-  logic [THREADS-1:0][3:0]              request_last;
-  logic [THREADS-1:0][15:0]             request_mask;
-  logic [THREADS-1:0][2:0]              request_entry;
-  logic [THREADS-1:0][2:0]              request_sequence;
-  logic [THREADS-1:0]                   request_parity;
-  logic [THREADS-1:0]                   image_done;
+  logic [WINDOW_W-1:0]                     window;
+  logic [TILES-1:0]                        place_free;
+  logic [TILES-1:0]                        reserve_free;
+  logic [THREADS-1:0]                      request_ready;
+  logic [THREADS-1:0]                      request_take;
+  logic [THREADS-1:0]                      request_load;
+  logic [THREADS-1:0][7:0]                 request_line;
+  logic [THREADS-1:0][1:0]                 request_chunk;
+  logic [THREADS-1:0][3:0]                 request_first;
+  logic [THREADS-1:0][3:0]                 request_last;
+  logic [THREADS-1:0][15:0]                request_mask;
+  logic [THREADS-1:0][2:0]                 request_entry;
+  logic [THREADS-1:0][1:0]                 request_generation;
+  logic [THREADS-1:0][4-TW:0]              request_sequence;
+  logic [THREADS-1:0]                      request_parity;
+  logic [THREADS-1:0]                      image_done;
 
-  logic [THREADS-1:0][ENTRIES-1:0]      entry_busy;
-  logic [THREADS-1:0][ENTRIES-1:0]      entry_load;
-  logic [THREADS-1:0][ENTRIES-1:0]      entry_answered;
-  logic [THREADS-1:0][ENTRIES-1:0]      entry_long;
-  logic [THREADS-1:0][ENTRIES-1:0][7:0] entry_line;
-  logic [THREADS-1:0][ENTRIES-1:0][1:0] entry_chunk;
-  logic [THREADS-1:0][ENTRIES-1:0][3:0] entry_first;
-  logic [THREADS-1:0][ENTRIES-1:0][3:0] entry_last;
-  logic [THREADS-1:0][ENTRIES-1:0][2:0] entry_sequence;
+  logic [THREADS-1:0][ENTRIES-1:0]         entry_busy;
+  logic [THREADS-1:0][ENTRIES-1:0]         entry_load;
+  logic [THREADS-1:0][ENTRIES-1:0]         entry_answered;
+  logic [THREADS-1:0][ENTRIES-1:0]         entry_long;
+  logic [THREADS-1:0][ENTRIES-1:0][7:0]    entry_line;
+  logic [THREADS-1:0][ENTRIES-1:0][1:0]    entry_chunk;
+  logic [THREADS-1:0][ENTRIES-1:0][3:0]    entry_first;
+  logic [THREADS-1:0][ENTRIES-1:0][3:0]    entry_last;
+  logic [THREADS-1:0][ENTRIES-1:0][4-TW:0] entry_sequence;
+  logic [THREADS-1:0][ENTRIES-1:0][1:0]    entry_generation;
 
-  logic                                 send_valid;
-  logic                                 send_load;
-  logic [1:0]                           send_thread;
-  logic [2:0]                           send_entry;
-  logic [7:0]                           send_line;
-  logic [1:0]                           send_chunk;
-  logic [3:0]                           send_first;
-  logic [3:0]                           send_last;
+  logic                                    send_valid;
+  logic                                    send_load;
+  logic [1:0]                              send_thread;
+  logic [2:0]                              send_entry;
+  logic [7:0]                              send_line;
+  logic [1:0]                              send_chunk;
+  logic [3:0]                              send_first;
+  logic [3:0]                              send_last;
 
-  logic                                 commit_valid;
-  logic [1:0]                           commit_thread;
-  logic [2:0]                           commit_entry;
-  logic [7:0]                           commit_line;
-  logic [1:0]                           commit_chunk;
-  logic [3:0]                           commit_first;
-  logic [3:0]                           commit_last;
-  logic [2:0]                           commit_sequence;
-  logic [TILES-1:0]                     commit_home;
-  logic                                 acknowledge_pending;
+  logic                                    commit_valid;
+  logic [1:0]                              commit_thread;
+  logic [2:0]                              commit_entry;
+  logic [7:0]                              commit_line;
+  logic [1:0]                              commit_chunk;
+  logic [3:0]                              commit_first;
+  logic [3:0]                              commit_last;
+  logic [4-TW:0]                           commit_sequence;
+  logic [TILES-1:0]                        commit_home;
+  logic                                    acknowledge_pending;
 
-  logic                                 answer_valid;
-  logic [1:0]                           answer_thread;
-  logic [2:0]                           answer_entry;
-  logic                                 data_valid;
-  logic [1:0]                           data_thread;
-  logic [2:0]                           data_entry;
-  logic [7:0]                           data_line;
-  logic [1:0]                           data_chunk;
-  logic [3:0]                           data_first;
-  logic [3:0]                           data_last;
-  logic [AGE_W-1:0]                     data_age;
-  logic [127:0]                         data_value;
-  logic                                 data_take;
+  logic                                    answer_valid;
+  logic [1:0]                              answer_thread;
+  logic [2:0]                              answer_entry;
+  logic                                    data_valid;
+  logic [1:0]                              data_thread;
+  logic [2:0]                              data_entry;
+  logic [7:0]                              data_line;
+  logic [1:0]                              data_chunk;
+  logic [3:0]                              data_first;
+  logic [3:0]                              data_last;
+  logic [AGE_W-1:0]                        data_age;
+  logic [127:0]                            data_value;
+  logic                                    data_take;
 
-  logic                                 release_valid;
-  logic [1:0]                           release_thread;
-  logic [2:0]                           release_entry;
+  logic                                    release_valid;
+  logic [1:0]                              release_thread;
+  logic [2:0]                              release_entry;
 
-  logic                                 dropped;
-  logic                                 fabric;
-  logic                                 long_sent;
-  logic                                 port_idle;
-  logic                                 source_idle;
+  logic                                    dropped;
+  logic                                    fabric;
+  logic                                    long_sent;
+  logic                                    port_idle;
+  logic                                    source_idle;
 
-  logic [31:0]                          checks;
-  logic [31:0]                          errors;
-  logic [31:0]                          unverif;
-  logic [31:0]                          commits;
-  logic [31:0]                          stalls;
-  logic [31:0]                          link;
-  logic [31:0]                          err0;
-  logic [31:0]                          err1;
-  logic                                 error_flag;
+  logic [31:0]                             checks;
+  logic [31:0]                             errors;
+  logic [31:0]                             unverif;
+  logic [31:0]                             commits;
+  logic [31:0]                             stalls;
+  logic [31:0]                             link;
+  logic [31:0]                             err0;
+  logic [31:0]                             err1;
+  logic                                    error_flag;
 
   // Chains are stitched by the flow
   assign scan_out = 4'd0;
@@ -203,46 +205,48 @@ module cta_tile
     cta_thread #(
       .INDEX (t)
     ) u_thread (
-      .clk               (clk),
-      .rst_n             (tile_reset_n),
-      .tile_id           (tile_number),
-      .start             (start),
-      .image_active      (image_active),
-      .random_active     (random_active),
-      .pattern           (pattern),
-      .seed              (seed),
-      .hot               (hot),
-      .base_parity       (base_parity),
-      .window            (window),
-      .place_free        (place_free),
-      .reserve_free      (reserve_free),
-      .request_ready     (request_ready[t]),
-      .request_take      (request_take[t]),
-      .request_load      (request_load[t]),
-      .request_line      (request_line[t]),
-      .request_chunk     (request_chunk[t]),
-      .request_first     (request_first[t]),
-      .request_last      (request_last[t]),
-      .request_mask      (request_mask[t]),
-      .request_entry     (request_entry[t]),
-      .request_sequence  (request_sequence[t]),
-      .request_parity    (request_parity[t]),
-      .acknowledge       (commit_valid && commit_thread == 2'(t)),
-      .acknowledge_entry (commit_entry),
-      .answer            (answer_valid && answer_thread == 2'(t)),
-      .answer_entry      (answer_entry),
-      .release_check     (release_valid && release_thread == 2'(t)),
-      .release_entry     (release_entry),
-      .entry_busy        (entry_busy[t]),
-      .entry_load        (entry_load[t]),
-      .entry_answered    (entry_answered[t]),
-      .entry_long        (entry_long[t]),
-      .entry_line        (entry_line[t]),
-      .entry_chunk       (entry_chunk[t]),
-      .entry_first       (entry_first[t]),
-      .entry_last        (entry_last[t]),
-      .entry_sequence    (entry_sequence[t]),
-      .image_done        (image_done[t])
+      .clk                (clk),
+      .rst_n              (tile_reset_n),
+      .tile_id            (tile_number),
+      .start              (start),
+      .image_active       (image_active),
+      .random_active      (random_active),
+      .pattern            (pattern),
+      .seed               (seed),
+      .hot                (hot),
+      .base_parity        (base_parity),
+      .window             (window),
+      .place_free         (place_free),
+      .reserve_free       (reserve_free),
+      .request_ready      (request_ready[t]),
+      .request_take       (request_take[t]),
+      .request_load       (request_load[t]),
+      .request_line       (request_line[t]),
+      .request_chunk      (request_chunk[t]),
+      .request_first      (request_first[t]),
+      .request_last       (request_last[t]),
+      .request_mask       (request_mask[t]),
+      .request_entry      (request_entry[t]),
+      .request_generation (request_generation[t]),
+      .request_sequence   (request_sequence[t]),
+      .request_parity     (request_parity[t]),
+      .acknowledge        (commit_valid && commit_thread == 2'(t)),
+      .acknowledge_entry  (commit_entry),
+      .answer             (answer_valid && answer_thread == 2'(t)),
+      .answer_entry       (answer_entry),
+      .release_check      (release_valid && release_thread == 2'(t)),
+      .release_entry      (release_entry),
+      .entry_busy         (entry_busy[t]),
+      .entry_load         (entry_load[t]),
+      .entry_answered     (entry_answered[t]),
+      .entry_long         (entry_long[t]),
+      .entry_line         (entry_line[t]),
+      .entry_chunk        (entry_chunk[t]),
+      .entry_first        (entry_first[t]),
+      .entry_last         (entry_last[t]),
+      .entry_sequence     (entry_sequence[t]),
+      .entry_generation   (entry_generation[t]),
+      .image_done         (image_done[t])
     );
   end
 
@@ -271,6 +275,7 @@ module cta_tile
     .request_last        (request_last),
     .request_mask        (request_mask),
     .request_entry       (request_entry),
+    .request_generation  (request_generation),
     .request_sequence    (request_sequence),
     .request_parity      (request_parity),
     .send_valid          (send_valid),
@@ -289,6 +294,7 @@ module cta_tile
     .entry_first         (entry_first),
     .entry_last          (entry_last),
     .entry_sequence      (entry_sequence),
+    .entry_generation    (entry_generation),
     .commit_valid        (commit_valid),
     .commit_thread       (commit_thread),
     .commit_entry        (commit_entry),

@@ -726,7 +726,9 @@ module cta_cluster_tb;
   // fabric acknowledges a store that it does not perform, acknowledges two
   // stores of a chunk out of order and returns a byte untouched for over 64
   // commits stale. Loads are held past 64 cycles while commits flow, and
-  // stray responses and responses with a fabric status are sent.
+  // stray responses and responses with a fabric status are sent. Among the
+  // stray responses are answers to outstanding requests with the right type
+  // and another generation, each followed by the request's own response.
   // Covers: R2 (byte untouched past the window), R3 (long loads unverifiable).
   // ==========================================================================
 
@@ -789,7 +791,10 @@ module cta_cluster_tb;
       expect_read(tile_address(t, REG_ERR0), 32'h8000_0000, 32'h0, "ERR0 valid after CLEAR");
     end
     expect_read(ADDR_STATUS, 32'h0000_ff08, 32'h0, "STATUS error flags after CLEAR");
-    $display("BENCH faults: %0d made", u_fabric.faults_done);
+    $display("BENCH faults: %0d made, %0d responses with another generation", u_fabric.faults_done,
+             u_fabric.generation_drops);
+    if (u_fabric.generations() > 1 && u_fabric.generation_drops == 0)
+      fail("no response with another generation was sent");
   endtask
 
   // ==========================================================================

@@ -120,11 +120,13 @@ module cta_tb_fabric
   int          rsp_total [TILES];
   int          scheduled [TILES];
 
-  // outstanding tags
-  bit          tag_busy [TILES][32];
-  bit          tag_queued [TILES][32];
-  longint      tag_reuse_at [TILES][32];
-  longint      tag_touched [TILES][32];
+  // outstanding entries, indexed by 8 * thread + entry
+  bit          entry_busy [TILES][32];
+  bit          entry_queued [TILES][32];
+  longint      entry_reuse_at [TILES][32];
+  longint      entry_touched [TILES][32];
+  longint      entry_hold [TILES][32];
+  int          allocations [TILES][32];
 
   // thread model
   int          store_count [TILES][4];
@@ -139,8 +141,10 @@ module cta_tb_fabric
 
   // requests waiting at the mesh stops
   typedef struct {
+    int          tag;
     int          thread;
     int          entry;
+    int          generation;
     int          line;
     int          chunk;
     int          first;
@@ -164,7 +168,7 @@ module cta_tb_fabric
   int           slot_chunk [TILES][HORIZON];
   logic [15:0]  slot_mask  [TILES][HORIZON];
   logic [7:0]   slot_code  [TILES][HORIZON];
-  int           slot_tag   [TILES][HORIZON];
+  int           slot_entry [TILES][HORIZON];
   bit           slot_image [TILES][HORIZON];
   bit           slot_long  [TILES][HORIZON];
   bit           slot_status[TILES][HORIZON];
@@ -216,9 +220,10 @@ module cta_tb_fabric
   int          same_cycle_next;
   int          long_commits_most;
   int          discarded;
+  int          generation_drops;
   longint      last_ack_cycle [TILES];
   longint      last_load_time [TILES];
-  int          last_load_tag [TILES];
+  int          last_load_entry [TILES];
   logic [143:0] last_load_flit [TILES];
   int          last_ack_line [TILES];
   int          armed_line [TILES];
@@ -307,6 +312,23 @@ module cta_tb_fabric
     return 64'(mask) << (16 * chunk);
   endfunction
 
+  // tag and store code fields
+  function automatic int thread_bits();
+    return $clog2(threads);
+  endfunction
+
+  function automatic int generations();
+    return 1 << (2 - thread_bits());
+  endfunction
+
+  function automatic int make_tag(input int thread, input int entry, input int generation);
+    return ((generation % generations()) << (3 + thread_bits())) | (thread << 3) | entry;
+  endfunction
+
+  function automatic logic [7:0] store_code(input int tile, input int thread, input int stores);
+    return 8'((tile << 5) | (thread << (5 - thread_bits())) | (stores % (1 << (5 - thread_bits()))));
+  endfunction
+
   // ==========================================================================
   // Set-up
   // ==========================================================================
@@ -383,7 +405,7 @@ module cta_tb_fabric
       phase_candidates[t] = 8'hff;
       last_ack_cycle[t]   = -10;
       last_load_time[t]   = -10;
-      last_load_tag[t]    = 0;
+      last_load_entry[t]  = 0;
       last_ack_line[t]    = -1;
       armed_line[t]       = -1;
       for (int k = 0; k < 4; k++) begin
@@ -391,11 +413,13 @@ module cta_tb_fabric
         image_count[t][k]  = 0;
         last_request[t][k] = -1000;
       end
-      for (int tag = 0; tag < 32; tag++) begin
-        tag_busy[t][tag]     = 0;
-        tag_queued[t][tag]   = 0;
-        tag_reuse_at[t][tag] = 0;
-        tag_touched[t][tag]  = -1000;
+      for (int key = 0; key < 32; key++) begin
+        entry_busy[t][key]     = 0;
+        entry_queued[t][key]   = 0;
+        entry_reuse_at[t][key] = 0;
+        entry_touched[t][key]  = -1000;
+        entry_hold[t][key]     = 0;
+        allocations[t][key]    = 0;
       end
       for (int s = 0; s < HORIZON; s++)
         slot_valid[t][s] = 0;
@@ -440,6 +464,7 @@ module cta_tb_fabric
     same_cycle_next  = 0;
     long_commits_most = 0;
     discarded        = 0;
+    generation_drops = 0;
     faults_done      = 0;
     fault_tries      = 0;
     starve_line      = 0;
@@ -516,8 +541,8 @@ module cta_tb_fabric
     int count;
     count = 0;
     for (int t = 0; t < TILES; t++)
-      for (int tag = 0; tag < 32; tag++)
-        count += int'(tag_busy[t][tag]);
+      for (int key = 0; key < 32; key++)
+        count += int'(entry_busy[t][key]);
     return count;
   endfunction
 
@@ -525,8 +550,8 @@ module cta_tb_fabric
     int busy;
     for (int t = 0; t < TILES; t++) begin
       busy = 0;
-      for (int tag = 0; tag < 32; tag++)
-        busy += int'(tag_busy[t][tag]);
+      for (int key = 0; key < 32; key++)
+        busy += int'(entry_busy[t][key]);
       $display("BENCH tile %0d: %0d requests, %0d outstanding, %0d waiting, %0d responses placed, request credits %0d, response credits %0d free %0d in the tile",
                t, expect_requests[t], busy, waiting[t].size(), scheduled[t], credits_tile[t], rsp_free[t], rsp_inside[t]);
     end
@@ -553,7 +578,7 @@ module cta_tb_fabric
     return -1;
   endfunction
 
-  function automatic int place(input int tile, input longint time_value, input int kind, input int tag,
+  function automatic int place(input int tile, input longint time_value, input int kind, input int key,
                                input logic [143:0] flit);
     int s;
     s = int'(time_value % HORIZON);
@@ -561,7 +586,7 @@ module cta_tb_fabric
     slot_time[tile][s]       = time_value;
     slot_flit[tile][s]       = flit;
     slot_kind[tile][s]       = kind;
-    slot_tag[tile][s]        = tag;
+    slot_entry[tile][s]      = key;
     slot_line[tile][s]       = 0;
     slot_chunk[tile][s]      = 0;
     slot_mask[tile][s]       = '0;
@@ -674,6 +699,9 @@ module cta_tb_fabric
     request_t         request;
     int               tag;
     int               thread;
+    int               entry;
+    int               generation;
+    int               key;
     int               first;
     int               last;
     int               n;
@@ -681,14 +709,17 @@ module cta_tb_fabric
     bit               usable;
     string            where;
 
-    flit    = req_data[tile];
-    address = flit[41:2];
-    mask    = flit[57:42];
-    tag     = int'(flit[62:58]);
-    data    = flit[190:63];
-    thread  = tag >> 3;
-    usable  = 1;
-    where   = $sformatf("tile %0d tag %0d", tile, tag);
+    flit       = req_data[tile];
+    address    = flit[41:2];
+    mask       = flit[57:42];
+    tag        = int'(flit[62:58]);
+    data       = flit[190:63];
+    entry      = tag & 7;
+    thread     = (tag >> 3) & ((1 << thread_bits()) - 1);
+    generation = tag >> (3 + thread_bits());
+    key        = 8 * thread + entry;
+    usable     = 1;
+    where      = $sformatf("tile %0d tag %0d", tile, tag);
 
     // credit
     if (credits_tile[tile] <= 0)
@@ -727,7 +758,7 @@ module cta_tb_fabric
     if (!usable)
       return;
 
-    code = {3'(tile), 2'(thread), 3'(store_count[tile][thread])};
+    code = store_code(tile, thread, store_count[tile][thread]);
     for (int k = 0; k < 16; k++) begin
       if ((!mask[k] || flit[1:0] == REQ_LOAD) && data[8 * k +: 8] != 8'h0)
         fail($sformatf("%s: data byte %0d is %02h outside the store", where, k, data[8 * k +: 8]));
@@ -735,12 +766,16 @@ module cta_tb_fabric
         fail($sformatf("%s: store byte %0d is %02h, store code %02h", where, k, data[8 * k +: 8], code));
     end
 
-    // tag
-    if (tag_busy[tile][tag])
-      fail($sformatf("%s: tag reused while its request is outstanding", where));
-    else if (cycle < tag_reuse_at[tile][tag])
-      fail($sformatf("%s: tag reused %0d cycles too early", where, tag_reuse_at[tile][tag] - cycle));
-    if (tag == last_load_tag[tile] && cycle - last_load_time[tile] < reuse_closest)
+    // entry and generation
+    if (entry_busy[tile][key])
+      fail($sformatf("%s: entry %0d of thread %0d reused while its request is outstanding", where, entry, thread));
+    else if (cycle < entry_reuse_at[tile][key])
+      fail($sformatf("%s: entry %0d of thread %0d reused %0d cycles too early", where, entry, thread,
+                     entry_reuse_at[tile][key] - cycle));
+    if (generation != allocations[tile][key] % generations())
+      fail($sformatf("%s: generation %0d at allocation %0d of entry %0d of thread %0d, expected %0d", where, generation,
+                     allocations[tile][key], entry, thread, allocations[tile][key] % generations()));
+    if (key == last_load_entry[tile] && cycle - last_load_time[tile] < reuse_closest)
       reuse_closest = cycle - last_load_time[tile];
 
     // issue window, whose phase the bench finds from the traffic
@@ -754,18 +789,24 @@ module cta_tb_fabric
     end
     last_request[tile][thread] = cycle;
 
-    request.thread  = thread;
-    request.entry   = tag & 7;
-    request.line    = int'(address[13:6]);
-    request.chunk   = int'(address[5:4]);
-    request.first   = first;
-    request.last    = last;
-    request.load    = flit[1:0] == REQ_LOAD;
-    request.mask    = mask;
-    request.code    = code;
-    request.arrival = cycle;
-    request.ready   = cycle + between(perform_min, perform_max);
-    request.image   = 0;
+    request.tag        = tag;
+    request.thread     = thread;
+    request.entry      = entry;
+    request.generation = generation;
+    request.line       = int'(address[13:6]);
+    request.chunk      = int'(address[5:4]);
+    request.first      = first;
+    request.last       = last;
+    request.load       = flit[1:0] == REQ_LOAD;
+    request.mask       = mask;
+    request.code       = code;
+    request.arrival    = cycle;
+    request.ready      = cycle + between(perform_min, perform_max);
+    request.image      = 0;
+
+    // held back while a stray response for the entry is on its way
+    if (request.ready < entry_hold[tile][key])
+      request.ready = entry_hold[tile][key];
 
     // run phase
     if (!run_started)
@@ -801,9 +842,10 @@ module cta_tb_fabric
       armed_line[tile] = request.line;
     end
 
-    tag_busy[tile][tag]    = 1;
-    tag_queued[tile][tag]  = 1;
-    tag_touched[tile][tag] = cycle;
+    entry_busy[tile][key]    = 1;
+    entry_queued[tile][key]  = 1;
+    entry_touched[tile][key] = cycle;
+    allocations[tile][key]++;
     expect_requests[tile]++;
     waiting[tile].push_back(request);
   endfunction
@@ -861,7 +903,7 @@ module cta_tb_fabric
   function automatic void place_ack(input int tile, input request_t request, input longint ack_time);
     int s;
     s = place(tile, ack_time, KIND_ACK, 8 * request.thread + request.entry,
-              response(RSP_ACK, 8 * request.thread + request.entry, status_budget > 0 && chance(10), junk()));
+              response(RSP_ACK, request.tag, status_budget > 0 && chance(10), junk()));
     if (slot_status[tile][s])
       status_budget--;
     slot_line[tile][s]  = request.line;
@@ -983,8 +1025,8 @@ module cta_tb_fabric
     fault_state    = STATE_WAIT;
 
     // both leave their queues, the later index first
-    tag_queued[tile][8 * first_store.thread + first_store.entry]    = 0;
-    tag_queued[other][8 * second_store.thread + second_store.entry] = 0;
+    entry_queued[tile][8 * first_store.thread + first_store.entry]    = 0;
+    entry_queued[other][8 * second_store.thread + second_store.entry] = 0;
     credit_due[tile].push_back(cycle + credit_delay);
     credit_due[other].push_back(cycle + credit_delay);
     if (other == tile && other_index > index) begin
@@ -1037,10 +1079,10 @@ module cta_tb_fabric
     int           home;
     int           chosen;
     int           s;
-    int           tag;
+    int           key;
     logic [7:0]   value;
 
-    tag    = 8 * request.thread + request.entry;
+    key    = 8 * request.thread + request.entry;
     home   = request.line & 7;
     newest = 0;
     for (int k = 0; k < 16; k++)
@@ -1164,7 +1206,7 @@ module cta_tb_fabric
       end
     end
 
-    s = place(tile, data_time, KIND_DATA, tag, response(RSP_DATA, tag, status_budget > 0 && chance(10), data));
+    s = place(tile, data_time, KIND_DATA, key, response(RSP_DATA, request.tag, status_budget > 0 && chance(10), data));
     if (slot_status[tile][s])
       status_budget--;
     slot_line[tile][s]       = request.line;
@@ -1184,7 +1226,7 @@ module cta_tb_fabric
       expect_errors[home]++;
       faults_done++;
       $display("BENCH fault %0d: load of tile %0d tag %0d, line %0d chunk %0d, answered at cycle %0d", fault_kind, tile,
-               tag, request.line, request.chunk, data_time);
+               request.tag, request.line, request.chunk, data_time);
     end
     return 1;
   endfunction
@@ -1203,7 +1245,7 @@ module cta_tb_fabric
           return;
       done = request.load ? perform_load(tile, request) : perform_store(tile, request);
       if (done) begin
-        tag_queued[tile][8 * request.thread + request.entry] = 0;
+        entry_queued[tile][8 * request.thread + request.entry] = 0;
         credit_due[tile].push_back(cycle + credit_delay);
         waiting[tile].delete(i);
         return;
@@ -1220,7 +1262,11 @@ module cta_tb_fabric
     int     tag;
     int     pick;
     int     kind;
+    int     thread;
+    int     entry;
+    int     key;
     longint when;
+    string  what;
     logic [1:0] type_code;
     request_t request;
     tile = random(TILES);
@@ -1232,25 +1278,49 @@ module cta_tb_fabric
     kind = spurious_kind;
     tag  = -1;
     case (kind)
-      0: if (threads < 4) begin
-        tag       = 8 * between(threads, 3) + random(8);
+      // A tag that is not outstanding, on thread 3 when three threads
+      // leave no generation bit. Otherwise the tag of an idle entry carries
+      // its previous generation, and the entry's next request is held until
+      // the stray response has been taken. An allocation in flight then
+      // differs in generation, and no second one can bring it round again.
+      0: if (generations() == 1) begin
+        tag       = make_tag(3, random(8), 0);
         type_code = chance(50) ? RSP_DATA : RSP_ACK;
+      end else begin
+        thread = random(threads);
+        entry  = random(8);
+        key    = 8 * thread + entry;
+        if (!entry_busy[tile][key] && cycle > entry_touched[tile][key] + 64) begin
+          tag                   = make_tag(thread, entry, allocations[tile][key] + generations() - 1);
+          type_code             = chance(50) ? RSP_DATA : RSP_ACK;
+          entry_hold[tile][key] = when + 20;
+        end
       end
       // A second answer to a load whose data was just taken, with the same
       // data in case the tile takes the two in either order. The entry stays
       // busy until the check is released, so the tag cannot be reused first.
       1: if (last_load_time[tile] >= cycle - 2 && last_load_flit[tile][15:7] == '0) begin
-        tag       = last_load_tag[tile];
+        tag       = int'(last_load_flit[tile][6:2]);
         type_code = RSP_DATA;
       end
+      // An outstanding entry answered with the wrong type, a bad type code,
+      // or the right type and another generation. Its own response follows.
       default: if (waiting[tile].size() > 0) begin
         pick    = random(waiting[tile].size());
         request = waiting[tile][pick];
-        tag     = 8 * request.thread + request.entry;
+        tag     = request.tag;
         if (kind == 2)
           type_code = request.load ? RSP_ACK : RSP_DATA;
-        else
+        else if (kind == 3)
           type_code = chance(50) ? 2'b00 : 2'b11;
+        else begin
+          tag       = make_tag(request.thread, request.entry, request.generation + 1 + random(generations() - 1));
+          type_code = request.load ? RSP_DATA : RSP_ACK;
+          what      = request.load ? "load" : "store";
+          generation_drops++;
+          $display("BENCH tile %0d: %s of thread %0d entry %0d generation %0d answered with tag %0d at cycle %0d",
+                   tile, what, request.thread, request.entry, request.generation, tag, when);
+        end
         if (waiting[tile][pick].ready <= when)
           waiting[tile][pick].ready = when + 1;
       end
@@ -1258,11 +1328,11 @@ module cta_tb_fabric
     if (tag < 0)
       return;
     if (kind == 1)
-      void'(place(tile, when, KIND_SPURIOUS, tag, last_load_flit[tile]));
+      void'(place(tile, when, KIND_SPURIOUS, last_load_entry[tile], last_load_flit[tile]));
     else
       void'(place(tile, when, KIND_SPURIOUS, tag, response(type_code, tag, 0, junk())));
     spurious_budget--;
-    spurious_kind = (spurious_kind + 1) % 4;
+    spurious_kind = (spurious_kind + 1) % ((generations() > 1) ? 5 : 4);
   endfunction
 
   // ==========================================================================
@@ -1291,7 +1361,7 @@ module cta_tb_fabric
 
   function automatic void deliver(input int tile, output bit valid, output logic [143:0] flit);
     int s;
-    int tag;
+    int key;
     int line;
     int home;
     s     = int'(cycle % HORIZON);
@@ -1310,7 +1380,7 @@ module cta_tb_fabric
     slot_valid[tile][s] = 0;
     scheduled[tile]--;
     rsp_inside[tile]++;
-    tag  = slot_tag[tile][s];
+    key  = slot_entry[tile][s];
     line = slot_line[tile][s];
     home = line & 7;
     if (slot_status[tile][s])
@@ -1320,9 +1390,9 @@ module cta_tb_fabric
         commit_view(line, slot_chunk[tile][s], slot_mask[tile][s], slot_code[tile][s]);
         line_pending[line]--;
         expect_commits[home]++;
-        tag_busy[tile][tag]     = 0;
-        tag_reuse_at[tile][tag] = cycle + 2;
-        tag_touched[tile][tag]  = cycle;
+        entry_busy[tile][key]     = 0;
+        entry_reuse_at[tile][key] = cycle + 2;
+        entry_touched[tile][key]  = cycle;
         if (slot_image[tile][s]) begin
           image_acks[tile]++;
           if (image_acks[tile] == IMAGE_STORES) begin
@@ -1339,12 +1409,12 @@ module cta_tb_fabric
       end
       KIND_DATA: begin
         expect_checks[home]++;
-        tag_busy[tile][tag]     = 0;
-        tag_reuse_at[tile][tag] = cycle + D + 1;
-        tag_touched[tile][tag]  = cycle;
-        last_load_time[tile]    = cycle;
-        last_load_tag[tile]     = tag;
-        last_load_flit[tile]    = slot_flit[tile][s];
+        entry_busy[tile][key]     = 0;
+        entry_reuse_at[tile][key] = cycle + D + 1;
+        entry_touched[tile][key]  = cycle;
+        last_load_time[tile]      = cycle;
+        last_load_entry[tile]     = key;
+        last_load_flit[tile]      = slot_flit[tile][s];
         if (slot_long[tile][s]) begin
           expect_long[tile]++;
           if (line_acked[line] - slot_acked_then[tile][s] > long_commits_most)
