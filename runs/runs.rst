@@ -23,6 +23,7 @@ tile-p1   cta_tile  legalize   --        --        --         --       --       
 tile-p2   cta_tile  place      +10.2     0         --         --       --         40,005   6,301         before 90f78a9
 tile-p3   cta_tile  place      +27.5     0         -3.1       0.195    --         40,134   6,328         90f78a9
 tile-p4   cta_tile  place      +27.5     0         -3.1       0.195    --         40,134   6,328         14a981c
+tile-p5   cta_tile  place      +25.9     0         -1.5       0.193    --         40,484   6,388         8325372
 ========= ========= ========== ========= ========= ========== ======== ========== ======== ============= =================
 
 Area is standard-cell area without taps; the four SRAMs add 6,224 um2.

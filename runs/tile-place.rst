@@ -1,6 +1,6 @@
 .. ============================================================================
 .. tile-place.rst
-.. Tile placement runs tile-p1 to tile-p4
+.. Tile placement runs tile-p1 to tile-p5
 .. ============================================================================
 
 ===========================
@@ -57,7 +57,17 @@ Placement now ends with ``global_connect``. Run tile-p4 repeated tile-p3 with
 that change at eight threads and gave identical timing; the flow check passes
 all three items.
 
-4 Not checked
+4 Repacked tag and store code
+=============================
+
+Run tile-p5 placed the tile after the tag and store code were repacked so that
+every request bit carries information. Synthesis gave 40,313 cells; placement
+gave WNS +25.9 ps, TNS 0, hold -1.5 ps at FF, 162.0 ps on the SRAM to merge
+and compare paths and 58.0% utilization. The worst path is again from
+``scan_en``, now to the home's line versions. The flow and floorplan checks
+pass.
+
+5 Not checked
 =============
 
 Hold is not repaired (-3.1 ps at the SRAM inputs, ideal clocks); the clock

@@ -1,70 +1,81 @@
 #!/usr/bin/env bash
 # ==============================================================================
 # ci.sh
-# Landing checks, one line of verdict each
+# Landing checks in two lanes, one line of verdict each
 # ==============================================================================
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 
+# One step: its log, and a verdict line in its lane's summary
 step() {
-  local name="$1"
-  shift
+  local lane="$1"
+  local name="$2"
+  shift 2
   local log="$out/$name.log"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name  ($((SECONDS - start)) s)"
+    echo "PASS  $name  ($((SECONDS - start)) s)" >> "$out/$lane.summary"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/      /'
+    {
+      echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+      tail -n 25 "$log" | sed 's/^/      /'
+    } >> "$out/$lane.summary"
+    return 1
   fi
 }
 
 # ------------------------------------------------------------------------------
-# Function: lock, design description, bench and mutants at both levels
+# Function lane: lock, design description, bench and mutants at both levels
 # ------------------------------------------------------------------------------
 
-step cluster_function signoff run signoff/cta_cluster.toml -j 8 \
-  --only lock,design,bench,mutants --out "$out/cluster_function"
-step tile_function signoff run signoff/cta_tile.toml -j 8 \
-  --only lock,design,bench,mutants --out "$out/tile_function"
-step home_cases make --no-print-directory test-home
+function_lane() {
+  step function cluster_function signoff run signoff/cta_cluster.toml -j 6 \
+    --only lock,design,bench,mutants --out "$out/cluster_function"
+  step function tile_function signoff run signoff/cta_tile.toml -j 6 \
+    --only lock,design,bench,mutants --out "$out/tile_function"
+  step function home_cases make --no-print-directory test-home
+}
 
 # ------------------------------------------------------------------------------
-# Tile flow through placement, with its own checks
+# Flow lane: tile through placement with its checks, then the top's netlist
 # ------------------------------------------------------------------------------
 
-step tile_place make --no-print-directory tile-place
-step tile_flow_checks make --no-print-directory tile-flow-check
-step tile_flow_checks_fault make --no-print-directory tile-flow-check-fault
-step tile_floorplan_check make --no-print-directory tile-check
-step tile_floorplan_check_fault make --no-print-directory tile-check-fault
-step tile_early signoff run signoff/cta_tile.toml -j 8 \
-  --early build/cta_tile/results/asap7/cta_tile/base/3_place.odb --out "$out/tile_early"
+flow_lane() {
+  step flow tile_place make --no-print-directory tile-place || return
+  step flow tile_flow_checks make --no-print-directory tile-flow-check
+  step flow tile_flow_checks_fault make --no-print-directory tile-flow-check-fault
+  step flow tile_floorplan_check make --no-print-directory tile-check
+  step flow tile_floorplan_check_fault make --no-print-directory tile-check-fault
+  step flow tile_early signoff run signoff/cta_tile.toml -j 8 \
+    --early build/cta_tile/results/asap7/cta_tile/base/3_place.odb --out "$out/tile_early"
+  step flow cluster_synth make --no-print-directory cluster-synth || return
+  step flow cluster_early signoff run signoff/cta_cluster.toml -j 8 \
+    --early build/cta_cluster/results/asap7/cta_cluster/base/1_2_yosys.v --out "$out/cluster_early"
+}
 
-# ------------------------------------------------------------------------------
-# Top level: constraints on the synthesized netlist
-# ------------------------------------------------------------------------------
-
-step cluster_synth make --no-print-directory cluster-synth
-step cluster_early signoff run signoff/cta_cluster.toml -j 8 \
-  --early build/cta_cluster/results/asap7/cta_cluster/base/1_2_yosys.v --out "$out/cluster_early"
+function_lane &
+function_pid=$!
+flow_lane &
+flow_pid=$!
+wait $function_pid
+wait $flow_pid
 
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
-if [ "$failed" -gt 0 ]; then
-  echo "failed: ${failures[*]}"
+cat "$out/function.summary" "$out/flow.summary"
+passed=$(cat "$out"/*.summary | grep -c '^PASS')
+failed=$(cat "$out"/*.summary | grep -c '^FAIL')
+expected=14
+if [ $((passed + failed)) -ne $expected ]; then
+  echo "$((expected - passed - failed)) steps did not run"
+  failed=$((expected - passed))
 fi
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
