@@ -74,3 +74,25 @@ C5   A tile started random traffic before another tile had        serious  Tiles
      written its image, so a partial store left an empty row's             configuration net raises ``cfg_go`` for all tiles
      other bytes unknown while the row was marked written.                 together once all are done (Section 2.5)
 ==== ============================================================ ======== ========================================================== ================================================
+
+4 Findings during design
+========================
+
+Design work found the cases below, which are reviewed like the others.
+
+==== ============================================================ ======== ========================================================== ================================================
+id   failing case                                                 severity fix                                                        covered by
+==== ============================================================ ======== ========================================================== ================================================
+D1   Four stores to a hot home reserved every place of its queue, serious  Stores reserve at most ``PENDING - 1`` places of a home    tile simulation at a 70-cycle round trip;
+     the check slots filled with checks for that home, load data           (specification Section 4.2)                                ``hot_home``
+     filled both response slots, and with no response credit the
+     acknowledges that free the reservations never arrived.
+D2   With two threads, thread bit 1 in the tag and in every store minor    Store code ``{tile, thread, sequence}`` and tag            top-level early sign-off run (constraints);
+     byte was constant, so 17 request pins of each tile carried            ``{generation, thread, entry}`` sized by ``THREADS``;      ``faults`` (responses of another generation)
+     nothing, had no timing arc and left 136 top-level endpoints           a response of an earlier generation is dropped
+     unconstrained.                                                        (interface specification Sections 3.6 and 3.7)
+D3   The mesh stop may return request credits in the first cycle  serious  The first initial credit comes no earlier than the fourth ``core_reset``, ``both_resets``
+     after ``rst_n``, while the tiles are still held by the three          cycle after ``rst_n`` is released (interface
+     reset staging registers, so a credit was lost and each tile           specification Section 3.3)
+     sent only as many requests as it had credits left.
+==== ============================================================ ======== ========================================================== ================================================
