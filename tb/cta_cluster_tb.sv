@@ -430,13 +430,33 @@ module cta_cluster_tb;
       fail($sformatf("image pass not acknowledged within %0d cycles", limit));
   endtask
 
+  // Responses are held for a while across the STOP, so that every tile with a
+  // request still unperformed must read as draining and not idle.
+  localparam int DRAIN_HOLD = 320;
+
   task automatic stop_run();
     logic [31:0] data;
     int          polls;
+    int          draining;
     longint      start;
+    u_fabric.hold_all_until = u_fabric.cycle + DRAIN_HOLD;
     reg_write(broadcast_address(REG_CTRL), CTRL_STOP | (32'(pattern) << 4));
     u_fabric.note_stop();
     start = u_fabric.cycle;
+
+    // tiles with requests held
+    draining = 0;
+    for (int t = 0; t < TILES; t++) begin
+      reg_read(tile_address(t, REG_CTRL), data);
+      if (u_fabric.cycle < u_fabric.hold_all_until && u_fabric.waiting[t].size() != 0) begin
+        draining++;
+        if (data[11] || !data[8])
+          fail($sformatf("tile %0d CTRL %08h with %0d requests held after STOP", t, data, u_fabric.waiting[t].size()));
+      end
+    end
+    u_fabric.hold_all_until = 0;
+    $display("BENCH STOP: %0d tiles seen draining", draining);
+
     while (!u_fabric.quiet() && u_fabric.cycle < start + 4000)
       wait_cycles(8);
     if (!u_fabric.quiet())
@@ -451,6 +471,10 @@ module cta_cluster_tb;
       fail($sformatf("STATUS %08h: tiles not idle after STOP", data));
       u_fabric.show_state();
     end
+
+    // every tile idle once drained
+    for (int t = 0; t < TILES; t++)
+      expect_read(tile_address(t, REG_CTRL), 32'h0000_0900, 32'h0000_0800, "CTRL of a drained tile");
   endtask
 
   // ==========================================================================
@@ -503,6 +527,12 @@ module cta_cluster_tb;
         fail($sformatf("home %0d LINK %0d", t, value[t][REG_LINK]));
       if (value[t][REG_LONG] < 32'(u_fabric.expect_long[t]))
         fail($sformatf("tile %0d LONG %0d, fabric held %0d loads past the limit", t, value[t][REG_LONG], u_fabric.expect_long[t]));
+      if (u_fabric.long_exact && value[t][REG_LONG] > 32'(u_fabric.expect_long[t] + u_fabric.possible_long))
+        fail($sformatf("tile %0d LONG %0d, fabric held %0d loads and answered %0d late", t, value[t][REG_LONG],
+                       u_fabric.expect_long[t], u_fabric.possible_long));
+      if (64'(value[t][REG_UNVERIF]) + 64'(value[t][REG_ERRORS]) > 64'(value[t][REG_CHECKS]))
+        fail($sformatf("home %0d UNVERIF %0d and ERRORS %0d above CHECKS %0d", t, value[t][REG_UNVERIF],
+                       value[t][REG_ERRORS], value[t][REG_CHECKS]));
       sum_long    += int'(value[t][REG_LONG]);
       sum_unverif += int'(value[t][REG_UNVERIF]);
       sum_stalls  += int'(value[t][REG_STALLS]);
@@ -725,21 +755,33 @@ module cta_cluster_tb;
   // Then each tile on a private hot line homed at the next tile, where the
   // fabric acknowledges a store that it does not perform, acknowledges two
   // stores of a chunk out of order and returns a byte untouched for over 64
-  // commits stale. Loads are held past 64 cycles while commits flow, and
-  // stray responses and responses with a fabric status are sent. Among the
-  // stray responses are answers to outstanding requests with the right type
+  // commits stale. Loads are held past 64 cycles while commits flow, in the
+  // second run on as many entries of every thread as the response credits
+  // allow, and stray responses and responses with a fabric status are sent.
+  // Among the stray responses are answers to outstanding requests with the right type
   // and another generation, each followed by the request's own response.
   // Covers: R2 (byte untouched past the window), R3 (long loads unverifiable).
   // ==========================================================================
 
+  // The entry sweep is given a fixed window, since the response credits of a
+  // tile bound how many of its loads can be held at once.
+  localparam int SWEEP_WINDOW = 4000;
+
   task automatic run_faults(input int run_pattern);
+    longint sweep_end;
     program_run(run_pattern);
     wait_image(3000);
+    sweep_end = u_fabric.cycle + SWEEP_WINDOW;
     while ((u_fabric.faults_pending() || u_fabric.spurious_budget > 0 || u_fabric.status_budget > 0
-            || u_fabric.long_budget > 0) && u_fabric.cycle < watchdog - 8000)
+            || u_fabric.long_budget > 0 || (u_fabric.long_each && u_fabric.long_each_left() > 0 && u_fabric.cycle < sweep_end))
+           && u_fabric.cycle < watchdog - 8000)
       wait_cycles(50);
     if (u_fabric.faults_pending())
       fail($sformatf("faults still pending, %0d made", u_fabric.faults_done));
+    if (u_fabric.long_each)
+      $display("BENCH faults: %0d of %0d thread entries had a load held past the limit",
+               u_fabric.threads * ENTRIES * TILES - u_fabric.long_each_left(), u_fabric.threads * ENTRIES * TILES);
+    u_fabric.long_each = 0;
     wait_cycles(100);
     stop_run();
     check_counters(0);
@@ -765,6 +807,7 @@ module cta_cluster_tb;
     run_faults(0);
 
     u_fabric.long_budget     = 1;
+    u_fabric.long_each       = 1;
     u_fabric.spurious_budget = 6;
     u_fabric.status_budget   = 5;
     u_fabric.fault_plan      = '{3, 4, 5, 3, 4, 5};

@@ -176,10 +176,11 @@ module cta_tb_axi_master (
 
   task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
                        input int order, output int response);
-    bit aw_done;
-    bit w_done;
-    int waited;
-    int gap;
+    bit          aw_done;
+    bit          w_done;
+    int          waited;
+    int          gap;
+    logic [31:0] read_held;
     response = TIMEOUT;
     if (busy) begin
       errors++;
@@ -191,11 +192,19 @@ module cta_tb_axi_master (
     waited  = 0;
     gap     = (order == 0) ? 0 : 1 + next_random(3);
     next_edge();
+    read_held = rdata;
     while (waited < MAX_WAIT) begin
       if (!aresetn) begin
         drop_all();
         response = ABORTED;
         break;
+      end
+
+      // A write leaves the data of the last read in place
+      if (rdata !== read_held) begin
+        errors++;
+        $display("BENCH ERROR axi: s_axi_rdata %08h changed from %08h during a write of 0x%03h", rdata, read_held, address);
+        read_held = rdata;
       end
       if (aw_fires)
         aw_done = 1;

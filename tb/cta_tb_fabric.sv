@@ -80,6 +80,10 @@ module cta_tb_fabric
   int          junk_percent;
   int          hold_tile;
   longint      hold_until;
+  longint      hold_all_until;
+  bit          long_each;
+  bit          long_taken [TILES][32];
+  longint      long_release [TILES][4];
   int          long_budget;
   int          long_percent;
   int          long_min;
@@ -356,6 +360,8 @@ module cta_tb_fabric
     junk_percent      = 50;
     hold_tile         = -1;
     hold_until        = 0;
+    hold_all_until    = 0;
+    long_each         = 0;
     long_budget       = 0;
     long_percent      = 0;
     long_min          = 90;
@@ -365,8 +371,24 @@ module cta_tb_fabric
     event_percent     = 2;
     long_exact        = 1;
     fault_gap         = 40;
-    for (int t = 0; t < TILES; t++)
+    for (int t = 0; t < TILES; t++) begin
       hot[t] = '0;
+      for (int key = 0; key < 32; key++)
+        long_taken[t][key] = 0;
+      for (int thread = 0; thread < 4; thread++)
+        long_release[t][thread] = 0;
+    end
+  endfunction
+
+  // entries of the present threads not yet held past the long limit
+  function automatic int long_each_left();
+    int count;
+    count = 0;
+    for (int t = 0; t < TILES; t++)
+      for (int thread = 0; thread < threads; thread++)
+        for (int entry = 0; entry < ENTRIES; entry++)
+          count += int'(!long_taken[t][8 * thread + entry]);
+    return count;
   endfunction
 
   function automatic void clear_counts();
@@ -1071,6 +1093,7 @@ module cta_tb_fabric
     longint       target;
     logic [127:0] data;
     bit           hold;
+    bit           hold_each;
     bit           use_junk;
     bit           victim;
     bit           exact_view;
@@ -1090,10 +1113,17 @@ module cta_tb_fabric
         newest = byte_ack[request.line][16 * request.chunk + k];
     target = newest - D;
 
-    hold = long_budget > 0 && fault_state != STATE_WAIT && chance(long_percent);
-    if (hold)
+    hold      = long_budget > 0 && fault_state != STATE_WAIT && chance(long_percent);
+    hold_each = !hold && long_each && !long_taken[tile][key] && fault_state != STATE_WAIT;
+    hold      = hold || hold_each;
+
+    // Loads held for the entry sweep come back together, so the thread
+    // must move on to its higher entries.
+    if (hold) begin
       data_time = cycle + between(long_min, long_max);
-    else if (skew_percent > 0 && target > cycle && chance(skew_percent))
+      if (hold_each && data_time < long_release[tile][request.thread])
+        data_time = long_release[tile][request.thread];
+    end else if (skew_percent > 0 && target > cycle && chance(skew_percent))
       data_time = target;
     else
       data_time = cycle + between(load_min, load_max);
@@ -1216,8 +1246,12 @@ module cta_tb_fabric
     slot_victim[tile][s]     = victim;
     slot_arrival[tile][s]    = request.arrival;
     slot_acked_then[tile][s] = line_acked[request.line];
-    if (hold)
+    if (hold_each) begin
+      long_taken[tile][key]              = 1;
+      long_release[tile][request.thread] = data_time;
+    end else if (hold) begin
       long_budget--;
+    end
     if (data_time == target && target > cycle)
       exact_skew++;
     if (line_acked[request.line] - row_written[request.line][request.chunk] >= 64)
@@ -1234,7 +1268,7 @@ module cta_tb_fabric
   function automatic void perform(input int tile);
     request_t request;
     bit       done;
-    if (hold_tile == tile && cycle < hold_until)
+    if ((hold_tile == tile && cycle < hold_until) || cycle < hold_all_until)
       return;
     for (int i = 0; i < waiting[tile].size(); i++) begin
       request = waiting[tile][i];
