@@ -55,6 +55,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 }
 
+# Without a mode the flow would also time scan_en's own setup at the core
+# period, across the die to all 9,500 scan enables, which no sign-off mode
+# does (func holds it at 0, shift allows 10 ns). Its setup is left out of
+# the flow only, and its hold is kept.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # ------------------------------------------------------------------------------
 # Port drive and load
 # ------------------------------------------------------------------------------

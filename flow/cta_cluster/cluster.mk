@@ -1,0 +1,108 @@
+# ==============================================================================
+# cluster.mk
+# Tile views and cluster top-level build targets
+# ==============================================================================
+
+# Included by the repository Makefile after the tile targets, whose update_stamp,
+# DONT_USE_CELLS, TILE_WORK, TILE_RESULTS and TILE_RTL it uses.
+
+CLUSTER_CORES := 6
+
+# ------------------------------------------------------------------------------
+# Tile views
+# ------------------------------------------------------------------------------
+
+# The views are written from the placed tile until the tile is routed.
+TILE_VIEW_SOURCE ?= $(TILE_RESULTS)/3_place.odb
+TILE_VIEW_DIR    := $(TILE_WORK)/views
+TILE_VIEWS       := $(addprefix $(TILE_VIEW_DIR)/,cta_tile.lef cta_tile_ss.lib cta_tile_tt.lib cta_tile_ff.lib)
+
+TILE_VIEW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/cta_tile/config.mk \
+  PROJECT_DIR=$(CURDIR) \
+  WORK_HOME=$(abspath $(TILE_WORK)) \
+  LOG_DIR=$(abspath $(TILE_VIEW_DIR)) \
+  TILE_RTL="$(abspath $(TILE_RTL))" \
+  NUM_CORES=$(CLUSTER_CORES) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  VIEW_DIR=$(abspath $(TILE_VIEW_DIR)) \
+  run RUN_SCRIPT=$(CURDIR)/flow/cta_tile/abstract.tcl
+
+.PHONY: cluster-views
+
+cluster-views: $(TILE_VIEWS)
+
+# The placed tile is hashed here, never rebuilt, so that the views do not
+# start a tile run of their own.
+$(TILE_VIEW_DIR)/stamp: FORCE
+	$(call update_stamp,$(TILE_VIEW_SOURCE) flow/cta_tile/abstract.tcl flow/cta_tile/config.mk constraints/cta_tile.sdc,$(DONT_USE_CELLS))
+
+# One session a corner. The slow one builds the clock tree estimate, if the
+# source has no tree, and leaves the database that the other two read.
+$(TILE_VIEWS) &: $(TILE_VIEW_DIR)/stamp
+	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=view_ss VIEW_CORNER=ss VIEW_ODB=$(abspath $(TILE_VIEW_SOURCE))
+	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=view_tt VIEW_CORNER=tt VIEW_ODB=$(abspath $(TILE_VIEW_DIR))/cta_tile_view.odb
+	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=view_ff VIEW_CORNER=ff VIEW_ODB=$(abspath $(TILE_VIEW_DIR))/cta_tile_view.odb
+
+# ------------------------------------------------------------------------------
+# Cluster
+# ------------------------------------------------------------------------------
+
+# The top's sources are the cluster's list without the tile's own units,
+# which the tile's Liberty view stands in for. The package is shared.
+CLUSTER_RTL ?= $(shell $(PYTHON) -c 'import json; \
+  tile = set(json.load(open("designs/cta_tile.json"))["files"]) - {"rtl/cta_pkg.sv"}; \
+  print(" ".join(f for f in json.load(open("designs/cta_cluster.json"))["files"] if f not in tile))')
+
+CLUSTER_WORK    ?= build/cta_cluster
+CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/cta_cluster/base
+CLUSTER_STAMPS  := $(CLUSTER_WORK)/stamps
+
+CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/cta_cluster/config.mk \
+  PROJECT_DIR=$(CURDIR) \
+  WORK_HOME=$(abspath $(CLUSTER_WORK)) \
+  CLUSTER_RTL="$(abspath $(CLUSTER_RTL))" \
+  TILE_VIEW_DIR=$(abspath $(TILE_VIEW_DIR)) \
+  NUM_CORES=$(CLUSTER_CORES) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+CLUSTER_SETTINGS := $(CLUSTER_CORES) $(DONT_USE_CELLS)
+
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-image
+
+cluster-synth:     $(CLUSTER_RESULTS)/1_synth.odb
+cluster-floorplan: $(CLUSTER_RESULTS)/2_floorplan.odb
+cluster-place:     $(CLUSTER_RESULTS)/3_place.odb
+
+# Synthesis
+$(CLUSTER_STAMPS)/synth: $(TILE_VIEWS) FORCE
+	$(call update_stamp,$(CLUSTER_RTL) $(TILE_VIEW_DIR)/cta_tile_ss.lib flow/cta_cluster/config.mk constraints/cta_cluster.sdc flow/lib/synth.tcl,$(CLUSTER_SETTINGS))
+
+$(CLUSTER_RESULTS)/1_synth.odb: $(CLUSTER_STAMPS)/synth
+	$(CLUSTER_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan, tiles, pins, port buffers, taps, scan flops and power grid
+$(CLUSTER_STAMPS)/floorplan: $(CLUSTER_RESULTS)/1_synth.odb FORCE
+	$(call update_stamp,$(CLUSTER_RESULTS)/1_2_yosys.v $(TILE_VIEWS) flow/cta_cluster/config.mk constraints/cta_cluster.sdc flow/cta_cluster/floorplan.tcl flow/cta_cluster/stages.tcl flow/cta_cluster/pdn.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl,$(CLUSTER_SETTINGS))
+
+# The tiles are placed by the floorplan script in the tap step, so the
+# platform's macro placer is passed over.
+$(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_STAMPS)/floorplan
+	$(CLUSTER_ORFS) do-2_1_floorplan
+	cp $(CLUSTER_RESULTS)/2_1_floorplan.odb $(CLUSTER_RESULTS)/2_2_floorplan_macro.odb
+	$(CLUSTER_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Placement
+$(CLUSTER_STAMPS)/place: $(CLUSTER_RESULTS)/2_floorplan.odb FORCE
+	$(call update_stamp,$(CLUSTER_RESULTS)/2_floorplan.odb flow/cta_cluster/config.mk flow/cta_cluster/place.tcl flow/cta_cluster/stages.tcl flow/lib/report.tcl,$(CLUSTER_SETTINGS))
+
+$(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_STAMPS)/place
+	$(CLUSTER_ORFS) do-place
+
+# Placement picture
+cluster-image: $(CLUSTER_WORK)/cta_cluster_place.png
+
+$(CLUSTER_WORK)/cta_cluster_place.png: $(CLUSTER_RESULTS)/3_place.odb
+	printf '%s\n' 'read_db $(abspath $<)' 'save_image -width 1200 $(abspath $@)' > $(CLUSTER_WORK)/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(CLUSTER_WORK)/image.tcl

@@ -1,0 +1,89 @@
+# ==============================================================================
+# config.mk
+# Cluster top-level flow settings
+# ==============================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = cta_cluster
+export DESIGN_NICKNAME = cta_cluster
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# The tiles are hardened blocks. Their Liberty view makes synthesis keep
+# cta_tile as a black box, and their LEF abstract places them.
+export VERILOG_FILES      = $(CLUSTER_RTL)
+export SDC_FILE           = $(PROJECT_DIR)/constraints/cta_cluster.sdc
+export FLOW_SDC_FILE      = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export ADDITIONAL_LEFS    = $(TILE_VIEW_DIR)/cta_tile.lef
+export ADDITIONAL_LIBS    = $(TILE_VIEW_DIR)/cta_tile_ss.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export CORNER                 = WC
+export ASAP7_USE_VT           = RVT LVT SLVT
+export SYNTH_SCRIPT           = $(PROJECT_DIR)/flow/lib/synth.tcl
+export SYNTH_DONT_USE_CELLS   = *_ASAP7_75t_L *_ASAP7_75t_SL
+export DFF_LIB_FILE           = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export CLOCK_GATE_CELL        = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
+export CLOCK_GATE_MIN_FLOPS   = 8
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(TILE_VIEW_DIR)/cta_tile_ss.lib
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(TILE_VIEW_DIR)/cta_tile_ff.lib
+export HOLD_SLACK_MARGIN = 20
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Tiles of 170 x 132 um in two rows of four. Columns step 181.872 um (11.872
+# um channels), which keeps every tile on the 0.432 um grid common to the
+# sites and the M1, M3 and M5 tracks. The first column starts 29.6 um in from
+# the west core edge for the register strip, and the last ends 0.42 um, less
+# than a site, short of the east core edge. Rows: 8.1 um of south strip, 132,
+# 11.91 um of channel, 132 and 79.95 um of crossbar strip, all whole rows of
+# 0.27 um. With 1.08 um margins the die is 747.792 x 366.12 um.
+export DIE_AREA          = 0 0 747.792 366.12
+export CORE_AREA         = 1.08 1.08 746.712 365.04
+export TILE_ORIGIN       = 30.672 9.18
+export TILE_PITCH        = 181.872 143.91
+export TAPCELL_TCL       = $(PROJECT_DIR)/flow/cta_cluster/floorplan.tcl
+export PDN_TCL           = $(PROJECT_DIR)/flow/cta_cluster/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Port buffers are inserted and placed by the floorplan script.
+export DONT_BUFFER_PORTS = 1
+export PORT_BUFFER_CELL  = BUFx4_ASAP7_75t_R
+
+# Supply straps as width, spacing, pitch and offset to the first centre line.
+# M5 and M6 repeat the tile's grid in the strips and channels, and M8 and M9
+# form the mesh over everything. The M8 pair (VSS 1.6 to 2.8 um, VDD 4.0 to
+# 5.2 um in each 21.6 um) lies between the M6 pairs (0.37 to 1.04 um in each
+# 5.4 um), because pdngen drops a via stack whose M6 cut would land on the
+# other net's strap.
+export M5_STRAPS = 0.12 0.072 5.4 0.3
+export M6_STRAPS = 0.288 0.096 5.4 0.513
+export M8_STRAPS = 1.2 1.2 21.6 2.2
+export M9_STRAPS = 1.6 1.6 21.6 2.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/cta_cluster/place.tcl
+export SETUP_REPAIR_MARGIN    = 20
+export REPAIR_MAX_UTILIZATION = 70
