@@ -24,6 +24,12 @@ tile-p2   cta_tile  place      +10.2     0         --         --       --       
 tile-p3   cta_tile  place      +27.5     0         -3.1       0.195    --         40,134   6,328         90f78a9
 tile-p4   cta_tile  place      +27.5     0         -3.1       0.195    --         40,134   6,328         14a981c
 tile-p5   cta_tile  place      +25.9     0         -1.5       0.193    --         40,484   6,388         8325372
+cl-p1     cluster   place      -585.4    -2,979,405 -65.5     --       --         52,899   8,242         before a463b2f
+cl-p2     cluster   place      -51.6     -760       -50.8      0.194    --         55,749   8,530         before a463b2f
+cl-p3     cluster   place      -139.0    -1,665     -50.8      --       --         55,868   8,573         a463b2f
 ========= ========= ========== ========= ========= ========== ======== ========== ======== ============= =================
 
-Area is standard-cell area without taps; the four SRAMs add 6,224 um2.
+Area is standard-cell area without taps; in the tile the four SRAMs add
+6,224 um2, and the cluster's cells are counted without its eight tiles.
+Runs cl-p1 and cl-p2 used earlier versions of the cluster scripts that were
+not kept; cl-p3 is the first run of the committed ones.
