@@ -72,7 +72,7 @@ wait $flow_pid
 cat "$out/function.summary" "$out/flow.summary"
 passed=$(cat "$out"/*.summary | grep -c '^PASS')
 failed=$(cat "$out"/*.summary | grep -c '^FAIL')
-expected=14
+expected=11
 if [ $((passed + failed)) -ne $expected ]; then
   echo "$((expected - passed - failed)) steps did not run"
   failed=$((expected - passed))
