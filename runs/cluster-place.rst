@@ -45,6 +45,15 @@ The crossbar's stage A and stage B registers sit above their columns as
 intended (``place_xbar_stages.txt``: tile 0's stages at a mean x of 111 um in
 column 0, tile 3's at 655 um in column 3).
 
+Run cl-p7 keeps repair off the nets that cross the front row from repeaters
+placed at the back-row tiles' mesh-stop pins in the row channel, and places
+the stage registers and configuration net by script. It ended at WNS +21.3 ps
+and TNS 0; the worst paths are ``cfg_rdata`` into the configuration net
+(+21.3 ps), ``status[3]`` (+26.0 ps) and a back-row mesh-stop output
+(+30.6 ps). A global route in a scratch session still overflowed heavily
+(565,332 with the stock router, 82,523 with ``-use_cugr``), so routing needs
+work first. Runs swing by about 100 ps between repeats (cl-p3 against cl-p5).
+
 3 Open
 ======
 

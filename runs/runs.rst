@@ -27,6 +27,7 @@ tile-p5   cta_tile  place      +25.9     0         -1.5       0.193    --       
 cl-p1     cluster   place      -585.4    -2,979,405 -65.5     --       --         52,899   8,242         before a463b2f
 cl-p2     cluster   place      -51.6     -760       -50.8      0.194    --         55,749   8,530         before a463b2f
 cl-p3     cluster   place      -139.0    -1,665     -50.8      --       --         55,868   8,573         a463b2f
+cl-p7     cluster   place      +21.3     0          -50.8      --       --         55,309   8,417         this commit
 ========= ========= ========== ========= ========= ========== ======== ========== ======== ============= =================
 
 Area is standard-cell area without taps; in the tile the four SRAMs add

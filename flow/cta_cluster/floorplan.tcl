@@ -84,6 +84,7 @@ foreach row [$block getRows] {
 }
 set row_list [lsort -real -index 0 $row_list]
 set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 # Cells already in the rows (taps and endcaps), as x intervals by row y
 set taken [dict create]
@@ -288,6 +289,49 @@ foreach name $west_names {
   }
   place_in_row [port_buffer $name] $nearest [expr {$core_lx + 1.0}]
 }
+
+# Row channel: a back-row tile's mesh-stop outputs cross the front-row tile
+# to their port buffers with no site on the way, so each gets a repeater at
+# the tile pin, on the top eight rows of the channel, and the crossing net is
+# kept from repair. Repair's own repeaters on these nets were legalized into
+# the channels off the route and missed the budget by up to 190 ps.
+set channel_buffer BUFx6f_ASAP7_75t_R
+set channel_rows {}
+foreach row $row_list {
+  set y [lindex $row 0]
+  if {$y > $front_uy + $tile_halo && $y + $row_height < $back_ly - $tile_halo} {
+    lappend channel_rows $row
+  }
+}
+set channel_rows [lrange $channel_rows end-7 end]
+
+set repeaters 0
+foreach inst $tiles {
+  regexp {([0-9]+)$} [$inst getName] -> index
+  if {$index < 4} continue
+  set tile_x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {![string match ms_* [$mterm getName]] || ![$iterm isOutputSignal]} continue
+    lappend outputs [list [expr {$tile_x + [ord::dbu_to_microns [[$mterm getBBox] xMin]]}] \
+      [[$iterm getNet] getName] [$mterm getName]]
+  }
+  foreach output [lsort -real -index 0 $outputs] {
+    lassign $output x net pin
+    set name "channel_${index}_[regsub -all {[][]} $pin _]"
+    insert_buffer -buffer_cell $channel_buffer -net $net -buffer_name $name
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        set buffer [$iterm getInst]
+      }
+    }
+    place_in_row $buffer [lindex $channel_rows [expr {$repeaters % 8}]] [expr {$x - 0.2}]
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    incr repeaters
+  }
+}
+puts "row channel repeaters: $repeaters"
 
 # ------------------------------------------------------------------------------
 # Keep-outs

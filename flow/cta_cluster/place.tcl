@@ -29,6 +29,9 @@ optimize_mirroring
 check_placement
 estimate_parasitics -placement
 
+# Repair buffers join the supply nets here, not only at a later stage.
+global_connect
+
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------

@@ -18,7 +18,7 @@ pins on the south edge and all other pins on the north edge.
 
 The design is not signed off. The RTL, the cluster testbench, the models and
 the placement of both levels exist at full size. The top level's placement
-misses its timing target on the mesh-stop outputs of one tile, and the
+meets timing in the flow but overflows in a trial global route, and the
 benches catch too few mutants in the all-module draw (see `signoff/pending`).
 Clock trees, routing, GDS and a whole `signoff run` of either level have not
 been made yet.
@@ -34,7 +34,7 @@ Targets against measured results:
 | tile utilization | 53% at the floorplan | 58.0% placed (170 x 132 um) | 8325372, tile-p5 |
 | low-density area beside the SRAM pins | at least 2,000 um2 below 40% | 2,060 um2 at 12.7% and 10.2% | 90f78a9, tile-p3 |
 | SLVT share, tile | at most 28% | 0.2% | 8325372, tile-p5 |
-| top level setup WNS at placement, SS | no worse than -55 ps | -139.0 ps (cl-p3); -51.6 ps with earlier scripts (cl-p2) | a463b2f, cl-p3 |
+| top level setup WNS at placement, SS | no worse than -55 ps | +21.3 ps (cl-p7); global route still overflows | see runs/runs.rst, cl-p7 |
 | top level cells | 34,000 planned (limit 1.5 times) | 44,544 at synthesis, 55,868 placed | a463b2f, cl-p3 |
 | mesh-stop, AXI, status budgets | 722 ps, 1,000 ps, 556 ps | constrained; timed early only | |
 | static IR drop | tile 1%, top 2% | not run | |
