@@ -130,13 +130,16 @@ module cta_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int h = 0; h < TILES; h++) begin
-        assert (has_credit[h] == (credit_count[h] != '0));
-        assert (credit_count[h] <= CREDIT_W'(HOME_QUEUE));
-      end
-    end
+  // The checks start four cycles after reset is released, because the
+  // staged reset reaches the crossbar a few cycles after power-up, when its
+  // registers still hold their power-up state.
+  for (genvar h = 0; h < TILES; h++) begin : g_credit_check
+    assert property (@(posedge clk)
+      rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3)
+      |-> has_credit[h] == (credit_count[h] != '0));
+    assert property (@(posedge clk)
+      rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3)
+      |-> credit_count[h] <= CREDIT_W'(HOME_QUEUE));
   end
 
   // ---------------------------------------------------------------------------

@@ -151,13 +151,16 @@ module cta_xbar_fifo
   // Checks
   // ---------------------------------------------------------------------------
 
-  // The pending limit per tile and home keeps the body from overflowing.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push_body && !load_body && body_count == COUNT_W'(BODY_DEPTH)));
-      assert (!(take && !(|head)));
-      assert (offer == first_tile(head));
-    end
-  end
+  // The pending limit per tile and home keeps the body from overflowing. The
+  // checks wait four cycles after reset, as in the crossbar.
+  assert property (@(posedge clk)
+    rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3)
+    |-> !(push_body && !load_body && body_count == COUNT_W'(BODY_DEPTH)));
+  assert property (@(posedge clk)
+    rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3)
+    |-> !(take && !(|head)));
+  assert property (@(posedge clk)
+    rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3)
+    |-> offer == first_tile(head));
 
 endmodule

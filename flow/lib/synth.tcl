@@ -7,6 +7,10 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Assertions are dropped before any optimization, so that their form never
+# changes the netlist.
+chformal -remove
+
 # ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
@@ -16,7 +20,6 @@ set synth_args [list -flatten -top $::env(DESIGN_NAME) \
 synth {*}$synth_args -run :fine
 synth {*}$synth_args -run fine:check
 
-chformal -remove
 delete t:\$print
 renames -wire
 opt -purge
