@@ -137,7 +137,7 @@ TILE_FAULT := $(TILE_WORK)/check/moved_pin
 tile-check-fault: $(TILE_RESULTS)/3_place.odb
 	@mkdir -p $(dir $(TILE_FAULT))
 	printf '%s\n' 'read_db $<' \
-	  'place_pin -pin_name ms_req_valid -layer M5 -location {20 132} -pin_size {0.024 0.192} -force_to_die_boundary' \
+	  'place_pin -pin_name ms_req_valid -layer M5 -location {20 135.54} -pin_size {0.024 0.192} -force_to_die_boundary' \
 	  'write_db $(TILE_FAULT).odb' > $(TILE_FAULT).tcl
 	$(OPENROAD) -no_init -no_splash -exit $(TILE_FAULT).tcl
 	if $(TILE_CHECK) RUN_LOG_NAME_STEM=check_fault CHECK_ODB=$(abspath $(TILE_FAULT).odb); then \

@@ -62,10 +62,11 @@ set north_outputs [get_ports -filter "direction == output && name !~ ms_*" *]
 
 # Mesh stop: the cluster's 722 ps plus 111 ps for the top's port buffer and
 # route. North edge: 60% of the period, which leaves the top level the route
-# across a neighbouring tile to the crossbar strip.
+# across a neighbouring tile to the crossbar strip. Shift: 6 ns outside every
+# port, so that a chain hop from one tile to the next keeps 2 ns for the top.
 set budget [dict get {
   func  {mesh 833  north 667}
-  shift {mesh 5000 north 5000}
+  shift {mesh 6000 north 6000}
 } $mode]
 
 set_input_delay  {*}$outside -max [dict get $budget mesh]  $mesh_inputs

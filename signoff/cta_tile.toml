@@ -65,8 +65,8 @@ output_ns = [0.0, 0.667]
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name    = ["*"]

@@ -40,16 +40,15 @@ export CLOCK_GATE_MIN_FLOPS   = 8
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 20
 
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The first synthesis gave 11,564 um2 with the four SRAMs, which fills a
-# 170 x 132 um outline (21,790 um2 of core) to 53%.
-export DIE_AREA          = 0 0 170 132
-export CORE_AREA         = 1.08 1.08 168.92 130.92
+# Synthesis at RTL freeze gives 11,869 um2 with the four SRAMs, which fills
+# a 170 x 135.54 um outline (494 rows, 22,387 um2 of core) to 53%.
+export DIE_AREA          = 0 0 170 135.54
+export CORE_AREA         = 1.08 1.08 168.92 134.46
 export TAPCELL_TCL       = $(PROJECT_DIR)/flow/cta_tile/floorplan.tcl
 export PDN_TCL           = $(PROJECT_DIR)/flow/cta_tile/pdn.tcl
 export MIN_ROUTING_LAYER = M2
