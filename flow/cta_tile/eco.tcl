@@ -85,7 +85,7 @@ for {set pass 0} {$pass < 200} {incr pass} {
   set best_delay 0
   foreach cell [path_cells $path] {
     lassign $cell inst delay
-    if {[lsearch $tried [$inst getName]] < 0 && [vt_twin [[$inst getMaster] getName] faster] ne "" &&
+    if {[lsearch -exact $tried [$inst getName]] < 0 && [vt_twin [[$inst getMaster] getName] faster] ne "" &&
         $delay > $best_delay} {
       set best $inst
       set best_delay $delay
@@ -125,7 +125,7 @@ for {set round 0} {$round < 4} {incr round} {
       set best ""
       foreach cell [lreverse [path_cells $path]] {
         set inst [lindex $cell 0]
-        if {[lsearch $tried [$inst getName]] < 0 && [vt_twin [[$inst getMaster] getName] slower] ne ""} {
+        if {[lsearch -exact $tried [$inst getName]] < 0 && [vt_twin [[$inst getMaster] getName] slower] ne ""} {
           set best $inst
           break
         }
@@ -149,6 +149,34 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts [format "ECO: %d swaps, setup %.1f ps (slow), hold %.1f ps (fast) %.1f ps (slow)" $swaps \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+
+# ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+
+# The drivers of nets over the slew limit at the slow corner take a faster
+# twin, which keeps the layout. Sign-off found a flip-flop of tile-r6 whose
+# output net reached 0.337 ns at eight pins against the limit of 0.32 ns.
+set slew_swaps 0
+sta::with_output_to_variable report {report_check_types -max_slew -violators -corner slow}
+foreach line [split $report \n] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set twin [vt_twin [[$inst getMaster] getName] faster]
+    if {$twin eq "" || [lsearch -exact $tried [$inst getName]] >= 0} continue
+    lappend tried [$inst getName]
+    $inst swapMaster $twin
+    incr slew_swaps
+    puts [format "slew: %s to %s for %s" [$inst getName] [$twin getName] $name]
+  }
+}
+puts [format "ECO slew: %d swaps, %d slew violations left at slow" $slew_swaps \
+  [sta::max_slew_violation_count]]
 
 # ------------------------------------------------------------------------------
 # Results
