@@ -110,7 +110,7 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route
 # voltage swaps on the final database, the hold ECO with delay cells and
 # incremental routing, and the GDS streamed after them
 $(TILE_STAMPS)/final: $(TILE_RESULTS)/5_route.odb FORCE
-	$(call update_stamp,$(TILE_RESULTS)/5_route.odb $(TILE_LATE_CONFIG) constraints/cta_tile.sdc flow/cta_tile/final.tcl flow/cta_tile/eco.tcl flow/cta_tile/eco_hold.tcl flow/lib/report.tcl,$(TILE_SETTINGS))
+	$(call update_stamp,$(TILE_RESULTS)/5_route.odb $(TILE_LATE_CONFIG) constraints/cta_tile.sdc flow/cta_tile/final.tcl flow/cta_tile/eco.tcl flow/lib/eco_hold.tcl flow/lib/report.tcl,$(TILE_SETTINGS))
 
 # Each step of the hold ECO is a session with one corner loaded, as in
 # sign-off, and hands the next one a list of endpoints or cells.
@@ -120,8 +120,8 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/final
 	$(TILE_ORFS) do-finish
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cta_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	for step in $(TILE_ECO_HOLD_STEPS); do \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cta_tile/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_$$step \
-	    ECO_STEP=$$step || exit 1; \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_$$step \
+	    ECO_STEP=$$step ECO_SDC_FILE=$(CURDIR)/constraints/cta_tile.sdc || exit 1; \
 	done
 	$(TILE_ORFS) do-gds
 

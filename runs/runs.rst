@@ -33,6 +33,8 @@ tile-c3 cta_tile cts      +13.9    0          -1.5      --       --  46,331 7,18
 tile-r3 cta_tile route    +6.4     0          +0.7      0        2   46,494 7,192      before 6faaa2b
 tile-r4 cta_tile GDS      +9.3     0          -6.2      0        0   47,123 7,256      6faaa2b
 tile-r5 cta_tile ECO      +8.1     0          +1.0      0        0   47,208 7,261      a2388c8
+tile-r6 cta_tile ECO      +9.1     0          +7.0      0        0   47,275 7,267      c1bcc07
+tile-r7 cta_tile ECO      +9.1     0          +7.0      0        0   47,275 7,267      a3cdf13
 cl-r3   cluster  cts      -284.7   -57,437    -367.0    45,923   --  52,474 8,524      before cc580c9
 cl-r4   cluster  cts      -326.7   -40,817    -375.2    46,877   --  52,405 8,511      cc580c9
 ======= ======== ======== ======== ========== ========= ======== === ====== ========== ==============
@@ -41,7 +43,10 @@ From the clock tree on, overflow is the global router's, DRC is the
 detailed router's marker count, and hold is at FF. The tile-r4 row gives the
 sign-off run's slack (setup at SS, hold at FF, one corner per session); the
 flow's own final report read +9.3 and -10.4 ps before the ECO stage. Run
-tile-r5 is tile-r4 after the hold ECO stage, also by sign-off.
+tile-r5 is tile-r4 after the hold ECO stage, also by sign-off. Runs tile-r6
+and tile-r7 have the outline of RTL freeze (170 x 135.54 um) and their
+figures are sign-off's; tile-r6 failed only the slew limit, which the ECO
+stage of tile-r7 mended, and tile-r7 passed (runs so_tile3 and so_tile4).
 Runs tile-c1 and tile-c2 stopped in repair (see ``tile-route.rst``). The
 cluster's cl-r3 and cl-r4 rows are after the clock tree without repair, with
 the overflow of an unfinished global route (see ``cluster-route.rst``).

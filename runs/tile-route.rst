@@ -152,7 +152,69 @@ worse than the block alone. Clock slew at TT is 32.2 ps, port skew 40.4 ps,
 IR drop 0.24%, and there are 0 router markers, 47,208 placed cells and 62.3%
 utilization.
 
-4 Not done
+4 tile-r6 and tile-r7: the outline of RTL freeze
+================================================
+
+Run tile-r6 rebuilt the tile from synthesis with the outline derived at RTL
+freeze, 170 x 135.54 um (commit c1bcc07), and the tile's shift budget of
+6 ns. Synthesis gave the same netlist as before, byte for byte, once the
+assertions were dropped ahead of optimization. All stages took 50 minutes
+on 8 threads, of which detailed routing took 14.
+
+================ =========== =========== ========== ======================
+stage            setup (ps)  hold (ps)   cells      note
+================ =========== =========== ========== ======================
+place            +31.1       -1.4        40,493     ideal clocks
+clock tree       +10.6       -8.6        46,999     4,271 hold buffers
+global route     +7.7        -0.3        47,205     no overflow
+final            -10.8       +3.3        --         per-corner SPEF
+ECO              +3.0        +3.3        --         43 Vt swaps
+hold ECO         +9.1        +7.0        --         31 swaps, 70 delay cells
+================ =========== =========== ========== ======================
+
+The whole sign-off run on tile-r6 (run so_tile3) ended SIGNOFF FAIL with 26
+checks passed, and gatesim among them now that the crossbar's assertions
+wait for reset. Only electrical failed:
+
+.. code-block:: text
+
+   fail slew/func/SS: 8 pins over; worst _44134_/A2 0.3367 ns (at most 0.32)
+
+All eight pins lie on the output net of one write-buffer flip-flop
+(``u_home.buffer_floor[0][6]``). The ECO stage now swaps the driver of every
+net over the slew limit to its faster twin, and run tile-r7 repeated the
+final stages from the same routed database with that step (commit a3cdf13).
+It swapped that flip-flop to LVT and left no slew violation.
+
+The whole sign-off run on tile-r7 (``signoff run signoff/cta_tile.toml
+--record``, run so_tile4) passed, and wrote the tile's row of
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS cta_tile: 27 passed; not applicable: frozen, antenna, rebuilt,
+   levels, goals, faults, record
+
+======================== ==========================
+figure                   value
+======================== ==========================
+setup slack SS, TT, FF   +9.1, +88.0, +129.1 ps
+hold slack SS, TT, FF    +15.9, +10.5, +7.0 ps
+shift setup slack SS     +3.64 ns
+clock slew at TT         27.4 ps (limit 60)
+port skew                51.6 ps (limit 55.5)
+clock latency, skew      426 ps, 98.3 ps
+router markers, DRC      0, 0
+power, IR drop           27.5 mW, 0.22%
+placed cells             47,275
+utilization              60.5%
+wire                     339,841 um, 493,275 vias
+======================== ==========================
+
+The SRAMs have typical-only views, so the slack on their paths, the power
+and the drop are estimates.
+
+5 Not done
 ==========
 
 ``tile-check-fault``, ``tile-flow-check``

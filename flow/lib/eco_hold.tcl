@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_hold.tcl
-# Hold ECO on the routed tile, one corner a session
+# Hold ECO on a routed block, one corner a session
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -31,7 +31,7 @@ read_spef $results/6_final.spef
 # Timed in sign-off's functional mode, with scan_en held low
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC_FILE)
+read_sdc $::env(ECO_SDC_FILE)
 
 # Twin of a master of the next threshold voltage, slower or faster
 proc vt_twin {name step} {
@@ -113,7 +113,7 @@ if {$step eq "plan"} {
 
 # A cell of another threshold voltage has the same layout and pins, so the
 # routing stands. Stages with a slower twin are swapped, last stage first,
-# while the endpoint and the whole tile keep their setup margin. The fast
+# while the endpoint and the whole block keep their setup margin. The fast
 # corner is not loaded here, so its gain is taken as a third of the setup
 # lost, the ratio of an LVT to RVT buffer swap with the derates. Swapping
 # stops at that estimate, to leave setup for the delay cells of the next step.
@@ -206,7 +206,7 @@ if {$step eq "buffer"} {
   summary "ECO hold buffers picked"
 }
 
-# The slow corner steps each cell down while its endpoint or the tile falls
+# The slow corner steps each cell down while its endpoint or the block falls
 # under the setup margin, and drops it if the smallest one still does.
 if {$step eq "trim"} {
   summary "ECO hold trim before"
