@@ -437,8 +437,14 @@ cleared.
 ======
 
 Every flip-flop is on a scan chain, and ``scan_en`` opens every clock gate.
-Each tile has four chains. The cluster has sixteen, chain j passing through
-top-level flip-flops and then two chains of tile ``j / 2``.
+Each tile has four chains. The cluster has sixteen. Cluster chain j starts
+at a flip-flop of the west strip beside ``scan_in[j]``, passes through a
+band of the top-level flip-flops from west to east, then through chains
+``2 * (j % 2)`` and ``2 * (j % 2) + 1`` of tile ``j / 2``, and ends at another
+flip-flop of the west strip, which drives ``scan_out[j]``. The scan inputs of
+the library's scan flip-flop are timed in the functional mode too, so only
+flip-flops beside the west ports meet the 556 ps port budgets. A lockup
+latch stands wherever a chain passes between ``clk`` and ``clk_axi``.
 
 Tile chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are
 stitched after placement in order of location, each through a quarter of the
@@ -470,9 +476,10 @@ The floorplan keeps room for that change beside the SRAM pins (Section 10.1).
 10.1 Tile
 ---------
 
-The tile is 170 um wide and 132 um high. The first synthesis gave
-11,564 um2 of cells and SRAMs (6,224 um2 of it in the four SRAMs), which fills
-a core of 167.8 x 129.8 um (21,790 um2) to 53%. The plan's estimate of
+The tile is 170 um wide and 135.54 um high. Synthesis at RTL freeze gives
+11,869 um2 of cells and SRAMs (6,224 um2 of it in the four SRAMs), which
+fills a core of 167.84 x 133.38 um (494 rows, 22,387 um2) to 53%. The first
+synthesis gave 11,564 um2 and a height of 132 um, and the plan's estimate of
 160 x 125 um rested on 25,000 cells (Section 13). The
 four SRAMs (33.25 x 46.8 um, pins on one 46.8 um edge on M4) stand in two
 stacks of 93.648 um at the west and east edges, running down from the north
@@ -497,27 +504,32 @@ merge and compare paths keep at least 120 ps of setup slack at placement.
 10.2 Cluster
 ------------
 
-The cluster is 747.792 x 366.12 um. The tiles stand in orientation R0 in two
-rows of four, with channels of 11.872 um between the columns and 11.91 um
-between the rows. A margin of 1.08 um lies between the die edge and the core
-on every side, and the core is divided as below.
+The cluster is 747.792 x 373.14 um (2.004 to 1). The tiles stand in
+orientation R0 in two rows of four, with channels of 11.872 um between the
+columns and 11.88 um between the rows. A margin of 1.08 um lies between the
+die edge and the core on every side, and the core is divided as below.
 
 =================== =========== ===================================================
 part                size (um)   contents
 =================== =========== ===================================================
-west strip          29.592      register block, clock divider, reset staging and the
-                                buffers of the west ports
+west strip          29.592      register block, clock divider, reset staging, the
+                                buffers of the west ports and the clock's roots
 tile columns        715.616     4 x 170 of tiles and 3 x 11.872 of channels
 east margin         0.42        less than a site
 south strip         8.1         one buffer for each of the 2,720 mesh-stop ports,
                                 below its column
-tile rows           275.91      2 x 132 of tiles and 11.91 of channel
-crossbar strip      79.95       crossbar and configuration net
+tile rows           282.96      2 x 135.54 of tiles and 11.88 of channel
+crossbar strip      79.92       crossbar and configuration net
 =================== =========== ===================================================
 
 The column pitch of 181.872 um keeps every tile on the 0.432 um grid that the
 sites and the M1, M3 and M5 tracks share, and every height is a whole number
-of 0.27 um rows.
+of 0.27 um rows (1,374 in the core).
+
+The column channels carry wires only. Their rows are removed, because a cell
+there could reach the next channel or a strip only east-west across a tile,
+where no layer runs that way. The row channel keeps its rows for the
+repeaters of the back row's mesh-stop outputs.
 
 The height of the crossbar strip is set by the horizontal routing across its
 middle. Each stage A register drives its record bit to the eight selects, so
@@ -528,7 +540,8 @@ counted 2,494 nets across the middle of the strip. Only M2, M4 and M6 run
 east-west for signals there, which gives 1/0.036 + 1/0.048 + 1/0.064 = 64
 tracks per um. The router keeps 75% of them and the supply straps take 13%
 of M6, which leaves about 45 tracks per um, so 79.95 um holds the 2,494 nets
-at 70% of its tracks.
+at 70% of its tracks. The strip is 79.92 um, one row less, so that the core
+is a whole number of rows.
 
 A back-row tile reaches its mesh-stop buffers on M7 over its front-row
 neighbour, and a front-row tile reaches the crossbar strip on M7 over its
@@ -540,6 +553,40 @@ side edges, and no via stack stands over its pin spans.
 No register is added on the mesh-stop paths, so the 389 ps left of the
 period after the 722 ps budget covers the port buffer, the route and the
 tile's own path to its port register.
+
+10.3 Clock distribution
+-----------------------
+
+The clock enters at the middle of the west edge, where two BUFx24 share the
+port. One drives the register tree, which the tree builder makes of LVT
+BUFx12 over the top level's registers and clock gates. The other feeds the
+early sinks, which must lead the registers.
+
+================== ===================================================== ============================================
+sink               feed                                                  aligned so that
+================== ===================================================== ============================================
+tile clock pin     a string of BUFx12, one every 80 um along the west    the tile's registers, its own insertion delay
+                   strip and then along the tile's edge                  behind the pin, arrive with the top's mean
+divider clock gate the second BUFx24 directly                            the ``clk_axi`` registers arrive with the
+                                                                         ``clk`` registers' mean
+other clock gates  the register tree                                     their registers arrive with that mean
+port registers     the register tree, moved up past their leaf buffer    they arrive within 25 ps of that mean
+                   while late
+================== ===================================================== ============================================
+
+Each sink is aligned by a string of BUFx12 delay stages (about 32 ps each at
+the slow corner) ahead of its pin. Where the latest tile pin cannot lead the
+registers by the tile's insertion delay, the whole register tree is delayed
+behind its root buffer instead. The tree builder put both kinds of early sink
+on a tree of its own that arrived later than the registers, so they are taken
+off the clock before the tree is built and joined to the feed afterwards.
+
+The ``clk_axi`` domain (about 100 registers and three clock gates, all in
+the west strip) is rebuilt by hand below the divider: the builder had
+copied its gates into the crossbar strip and balanced them with strings of
+delay buffers, so that gated registers arrived up to 500 ps after the
+others. Each gate and the ungated registers now hang on a BUFx12 of their
+own among their registers.
 
 11 Power
 ========
@@ -574,7 +621,7 @@ ports                            mode   input delay max     output delay max
 ================================ ====== =================== ===================
 ``ms_*``                         func   833 ps (75%)        833 ps (75%)
 all other ports                  func   667 ps (60%)        667 ps (60%)
-all ports                        shift  5 ns                5 ns
+all ports                        shift  6 ns                6 ns
 ================================ ====== =================== ===================
 
 The mesh-stop budget is the cluster's 722 ps plus 111 ps for the top level:
@@ -586,6 +633,11 @@ The north pins connect to the crossbar. The top level's leg takes about 60 ps
 of clock-to-output or setup, 40 ps of buffer, 50 ps for about 150 um of M7
 across the neighbouring tile and about 50 ps of clock skew between the levels,
 which is about 225 ps of the 444 ps left to it by the tile's 667 ps.
+
+In shift mode a chain passes from one tile's ``scan_out`` to the next
+element of its chain at the top level or in the west strip. The tile keeps
+4 ns on each side of such a hop, which leaves the top level 2 ns of the
+10 ns period for the route between them.
 
 13 Size
 =======

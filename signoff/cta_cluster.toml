@@ -44,7 +44,7 @@ reason = "scan flops are swapped and stitched by the flow after synthesis"
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latch (DLLx1) where a scan chain passes from clk_axi flops to clk flops, clocked by the launching flop's clock"
+reason = "lockup latch (DLLx1) where a scan chain passes between clk_axi and clk flops, clocked by the launching flop's clock"
 
 [[macro]]
 name = "cta_tile"

@@ -6,7 +6,7 @@
 # Included by the repository Makefile after the tile targets and views, whose update_stamp,
 # DONT_USE_CELLS, TILE_WORK, TILE_RESULTS and TILE_RTL it uses.
 
-CLUSTER_CORES := 5
+CLUSTER_CORES := 8
 
 # ------------------------------------------------------------------------------
 # Cluster
@@ -80,10 +80,15 @@ $(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_STAMPS)/cts
 
 # Global and detailed routing, antenna repair and filler cells
 $(CLUSTER_STAMPS)/route: $(CLUSTER_RESULTS)/4_cts.odb FORCE
-	$(call update_stamp,$(CLUSTER_RESULTS)/4_cts.odb flow/cta_cluster/config.mk flow/cta_cluster/grt_open.tcl flow/cta_cluster/grt_close.tcl flow/cta_cluster/legalize.tcl,$(CLUSTER_SETTINGS))
+	$(call update_stamp,$(CLUSTER_RESULTS)/4_cts.odb flow/cta_cluster/config.mk flow/cta_cluster/grt_open.tcl flow/cta_cluster/grt_close.tcl flow/cta_cluster/legalize.tcl,$(CLUSTER_SETTINGS) $(CLUSTER_ROUTE_SETTINGS))
+
+# With global overflow left, detailed routing stops after its first rounds
+# and antenna repair is passed over, which leaves violations for sign-off to
+# count rather than hours of rip-up.
+CLUSTER_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=3 SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route
-	$(CLUSTER_ORFS) do-route
+	$(CLUSTER_ORFS) do-route $(CLUSTER_ROUTE_SETTINGS)
 
 # Final database, report and GDS with the routed tile merged in
 $(CLUSTER_STAMPS)/gds: $(CLUSTER_RESULTS)/5_route.odb FORCE

@@ -46,17 +46,17 @@ export HOLD_SLACK_MARGIN = 20
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Tiles of 170 x 132 um in two rows of four. Columns step 181.872 um (11.872
-# um channels), which keeps every tile on the 0.432 um grid common to the
-# sites and the M1, M3 and M5 tracks. The first column starts 29.6 um in from
-# the west core edge for the register strip, and the last ends 0.42 um, less
-# than a site, short of the east core edge. Rows: 8.1 um of south strip, 132,
-# 11.91 um of channel, 132 and 79.95 um of crossbar strip, all whole rows of
-# 0.27 um. With 1.08 um margins the die is 747.792 x 366.12 um.
-export DIE_AREA          = 0 0 747.792 366.12
-export CORE_AREA         = 1.08 1.08 746.712 365.04
+# Tiles of 170 x 135.54 um in two rows of four. Columns step 181.872 um
+# (11.872 um channels), which keeps every tile on the 0.432 um grid common to
+# the sites and the M1, M3 and M5 tracks. The first column starts 29.6 um in
+# from the west core edge for the register strip, and the last ends 0.42 um,
+# less than a site, short of the east core edge. Rows: 8.1 um of south strip,
+# 135.54, 11.88 um of channel, 135.54 and 79.92 um of crossbar strip, 1,374
+# rows of 0.27 um in all. With 1.08 um margins the die is 747.792 x 373.14 um.
+export DIE_AREA          = 0 0 747.792 373.14
+export CORE_AREA         = 1.08 1.08 746.712 372.06
 export TILE_ORIGIN       = 30.672 9.18
-export TILE_PITCH        = 181.872 143.91
+export TILE_PITCH        = 181.872 147.42
 export TAPCELL_TCL       = $(PROJECT_DIR)/flow/cta_cluster/floorplan.tcl
 export PDN_TCL           = $(PROJECT_DIR)/flow/cta_cluster/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -103,6 +103,12 @@ export REPAIR_MAX_UTILIZATION = 70
 # Clock tree
 # ------------------------------------------------------------------------------
 
+# LVT BUFx12 alone, with the clock wires estimated on M5 (cts_setup.tcl),
+# brought the registers' mean insertion from 1,220 to about 680 ps at the
+# slow corner on the placement of run cl-r4.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
+                                -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cta_cluster/cts_setup.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cta_cluster/cts.tcl

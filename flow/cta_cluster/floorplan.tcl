@@ -63,6 +63,43 @@ tapcell \
   -halo_width_y $tile_halo
 
 # ------------------------------------------------------------------------------
+# Column channels
+# ------------------------------------------------------------------------------
+
+# The channels between the columns hold no cells. Each of their nets would
+# leave the channel east-west over a tile, where no routing layer runs that
+# way, so their rows and taps are removed, and a hard blockage keeps the
+# global placer out.
+set channel_rows [dict create]
+foreach column {0 1 2} {
+  set channel_lx [expr {[lindex $column_x $column] + $tile_width}]
+  set channel_ux [lindex $column_x [expr {$column + 1}]]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[ord::dbu_to_microns [$box xMin]] < $channel_lx - 0.01 ||
+        [ord::dbu_to_microns [$box xMax]] > $channel_ux + 0.01} continue
+    dict lappend channel_rows [$box yMin] [list [$box xMin] [$box xMax]]
+    odb::dbRow_destroy $row
+  }
+  create_blockage -region [list $channel_lx $origin_y $channel_ux $front_uy]
+  create_blockage -region [list $channel_lx $back_ly $channel_ux $back_uy]
+}
+set removed_taps 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![dict exists $channel_rows [$box yMin]]} continue
+  foreach span [dict get $channel_rows [$box yMin]] {
+    if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
+      odb::dbInst_destroy $inst
+      incr removed_taps
+      break
+    }
+  }
+}
+set removed_rows [llength [concat {*}[dict values $channel_rows]]]
+puts "column channels: $removed_rows rows and $removed_taps taps removed"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -200,12 +237,14 @@ foreach column {0 1 2 3} {
   place_edge_pins $names south M5 [expr {$x + $pin_lo}] [expr {$x + $pin_hi}] $::env(M5_STRAPS)
 }
 
-# West edge on M4, clock in the middle of the edge
+# West edge on M4, clock in the middle of the edge. The scan ports take the
+# north end, beside the crossbar strip, whose flip-flops start and end the
+# chains (scan_chains.tcl).
 set west_names [concat \
-  [ports_matching {scan_in*}] \
-  [ports_matching {scan_en rst_n axi_phase}] \
   [ports_matching {s_axi_*}] \
   [ports_matching {status* irq}] \
+  [ports_matching {scan_en rst_n axi_phase}] \
+  [ports_matching {scan_in*}] \
   [ports_matching {scan_out*}]]
 set west_names [linsert $west_names [expr {[llength $west_names] / 2}] clk]
 
@@ -337,13 +376,8 @@ puts "row channel repeaters: $repeaters"
 # Keep-outs
 # ------------------------------------------------------------------------------
 
-# The channels and the south strip carry routes to and from the tile pins.
-# Soft blockages keep the placer's logic out of them while repair buffers
-# may still be placed there.
+# The row channel and the south strip carry routes to and from the tile
+# pins. Soft blockages keep the placer's logic out of them while repair
+# buffers may still be placed there.
 create_blockage -soft -region [list $core_lx $core_ly $core_ux $origin_y]
 create_blockage -soft -region [list $origin_x $front_uy $core_ux $back_ly]
-foreach column {0 1 2} {
-  set channel_lx [expr {[lindex $column_x $column] + $tile_width}]
-  set channel_ux [lindex $column_x [expr {$column + 1}]]
-  create_blockage -soft -region [list $channel_lx $origin_y $channel_ux $back_uy]
-}

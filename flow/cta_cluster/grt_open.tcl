@@ -20,3 +20,9 @@ source $::env(PROJECT_DIR)/flow/cta_cluster/legalize.tcl
 # Repair after global routing is skipped: the tree stage has repaired what
 # it can, and a full repair here would take longer than detailed routing.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
+# The first full pass keeps the overflow that five rounds of rip-up leave
+# (54,126 on the placement of run cl-r7, horizontal, in the crossbar strip
+# and in the gcells of the tile pins), so that detailed routing, the GDS and
+# sign-off show every open item. Thirty rounds took 1.5 minutes each.
+set ::env(GLOBAL_ROUTE_ARGS) "-allow_congestion -congestion_iterations 5 -verbose"

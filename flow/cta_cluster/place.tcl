@@ -26,8 +26,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 source $::env(PROJECT_DIR)/flow/cta_cluster/scan_chains.tcl
 
+# The chains' new hops are buffered before the timing repair.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -repair_tns 100 \
   -max_utilization $::env(REPAIR_MAX_UTILIZATION) -verbose
 
