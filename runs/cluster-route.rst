@@ -82,11 +82,49 @@ A hard placement blockage over the column channels was tried in a scratch
 run and stopped in detailed placement (DPL-0033), because the channels'
 rows hold taps and end caps; the rows there must be cut instead.
 
-3 Not done
-==========
+3 Runs cl-r5 to cl-r7
+=====================
 
-No top-level run reached detailed routing, so the top has no GDS and no
-whole ``signoff run``. The top's worst setup paths after the tree are
-``scan_out`` ports in func mode (the last tile flop to the west edge against
-the 556 ps output budget), the crossbar allocator loop and the tiles'
-mesh-stop response inputs. Hold at FF is not repaired.
+These runs used the tile of RTL freeze (170 x 135.54 um) and the cluster
+outline derived from it, 747.792 x 373.14 um. Three causes found in cl-r4
+were mended first:
+
+- The column channels lost their rows and taps, and a hard blockage keeps
+  the global placer out of them (3,036 row segments and 6,072 taps removed).
+- The scan chains start and end on flip-flops beside the west ports, so the
+  SI hops meet the 556 ps port budgets that sign-off times in func mode too.
+  The scan ports moved to the north end of the west edge, beside the west
+  end of the crossbar strip, and the flow no longer excludes SI setup. The
+  placer's repeaters between the scan ports and the tile pins are removed
+  when the chains are stitched.
+- The clock tree is built of LVT BUFx12, and the tiles and the divider are
+  fed from the port after it (spec Section 10.3).
+
+Run cl-r5 used the earlier tile views and a lockup latch beside the tail
+flip-flop of each chain. Setup repair after the tree stalled at -138 ps on
+the hop from a tile's last scan output to that latch, whose setup at the
+slow corner (342 ps) leaves about 210 ps of borrowing. It was stopped.
+
+Run cl-r6 ended each chain on a ``clk`` flip-flop, so that only chain 0,
+which holds the ``clk_axi`` registers, has lockup latches. The clock tree
+then had the register mean at 930 ps after six delay stages at the root,
+because the feed to tile 7 took 547 ps and the tile's own insertion is 390
+ps. The stage stopped after 35 minutes:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 3010 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5472 hold buffers.
+   [ERROR RSZ-0050] Max utilization reached.
+
+The resizer counts the tiles in the utilization (68% at placement, with the
+strips mostly empty), so its limit of 70% was reached long before the strip
+filled. Its ``clk_axi`` registers had also come out in two groups 500 ps
+apart: the tree builder had copied two of their gates into the crossbar
+strip and balanced the domain with 15 BUFx24 behind the divider, whose
+output slewed at 474 ps. Run cl-r7 rebuilds the ``clk_axi`` domain by hand
+below the divider, moves late port registers up the tree, repairs hold to
+8 ps and drops the utilization limit of the repair.
+
+4 Not done
+==========

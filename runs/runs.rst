@@ -55,3 +55,23 @@ Area is standard-cell area without taps; in the tile the four SRAMs add
 6,224 um2, and the cluster's cells are counted without its eight tiles.
 Runs cl-p1 and cl-p2 used earlier versions of the cluster scripts that were
 not kept; cl-p3 is the first run of the committed ones.
+
+2 RTL freeze
+============
+
+The RTL was frozen at commit 6045025. Its last change made the crossbar's
+assertions wait four cycles after reset, because they fired in gate-level
+runs from random starts (a failing test of sign-off's gatesim), and
+synthesis now drops assertions before optimization. From this commit on, an
+RTL change needs a reason from a report, a review or a failing test.
+
+The synthesis of the frozen RTL gave the figures below, from which the tile
+outline (170 x 135.54 um, 53.0%) and the cluster outline (747.792 x 373.14
+um) are derived in Sections 10.1 and 10.2 of the specification.
+
+============ ============ ============== ==================================
+level        cells        area (um2)     note
+============ ============ ============== ==================================
+cta_tile     40,313       11,869         LEF outlines, 4 SRAMs (6,224 um2)
+cta_cluster  44,518       --             without the 8 tiles
+============ ============ ============== ==================================

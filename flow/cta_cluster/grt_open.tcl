@@ -26,3 +26,23 @@ set ::env(SKIP_INCREMENTAL_REPAIR) 1
 # and in the gcells of the tile pins), so that detailed routing, the GDS and
 # sign-off show every open item. Thirty rounds took 1.5 minutes each.
 set ::env(GLOBAL_ROUTE_ARGS) "-allow_congestion -congestion_iterations 5 -verbose"
+
+# The stage routes again incrementally after power recovery, and that call
+# stops on any overflow (GRT-0116) whatever the first one allowed. With
+# -allow_congestion there, the routes were then lost to the parasitic
+# estimate (EST-0005), so the overflow error of that call alone is reported
+# and passed over.
+if {[info commands global_route_stock] eq ""} {
+  rename global_route global_route_stock
+  proc global_route {args} {
+    if {"-end_incremental" ni $args} {
+      return [global_route_stock {*}$args]
+    }
+    if {[catch {global_route_stock {*}$args} message]} {
+      if {![string match *GRT-0116* $message]} {
+        error $message
+      }
+      puts "incremental global route left overflow: $message"
+    }
+  }
+}

@@ -10,20 +10,20 @@ over a crossbar and holds the AXI4-Lite register block.
 
 ![Routed tile](runs/cta_tile_route.png)
 
-The routed tile (run tile-r4): SRAM stacks at the west and east edges with
+The routed tile (run tile-r7, 170 x 135.54 um): SRAM stacks at the west and east edges with
 their pins facing the centre, mesh-stop pins on the south edge and all other
 pins on the north edge.
 
 ## Status
 
-The design is not signed off. The tile is routed, with its GDS and its views
-for the top level, and its whole `signoff run` ends SIGNOFF OPEN: every check
-passes except the gate-level simulation, in which the crossbar's own
-assertions fire at a random start before the staged reset reaches them (see
-`signoff/pending`). The top level has its floorplan, power grid, scan chains
-and clock tree, but its global route still overflows and its timing after
-the tree misses by 327 ps, so it has no routed database, GDS or sign-off run
-yet (runs/cluster-route.rst). RTL freeze has not been declared.
+The design is not signed off. The RTL is frozen at commit 6045025
+(runs/runs.rst, Section 2), and the outlines derived from it are 170 x
+135.54 um for the tile and 747.792 x 373.14 um for the cluster (doc/spec.rst,
+Section 10). The tile passes its whole `signoff run` (SIGNOFF PASS, run
+so_tile4 on tile-r7). The top level is placed with its scan chains and its
+clock tree, and its first full pass (run cl-r7) is routed with the global
+router's overflow left in place, so its detailed routing, GDS and sign-off
+show every open item rather than a clean result (runs/cluster-route.rst).
 
 Targets against measured results:
 
@@ -32,14 +32,14 @@ Targets against measured results:
 | requests per 1,000 cycles, uniform workload | at least 1,990 | 1,992 | 07fa958, bench `+test=workload` |
 | mutants caught, all and control draws | 26 of 30, 14 of 20 | cluster 28, 18; tile 26, 17 | 07fa958, runs/bench-mutants.rst |
 | line and branch coverage | 90%, 90% | cluster 99.81%, 99.02%; tile 99.72%, 99.65% | 07fa958, runs/bench-mutants.rst |
-| tile cells (estimate) | about 25,000 | 40,309 at synthesis, 47,208 placed | a2388c8, tile-r5 |
-| tile setup slack, SS | 0 | +8.1 ps (sign-off) | a2388c8, tile-r5 |
-| tile hold slack, SS and FF | 0 | +14.2 ps, +1.0 ps (sign-off) | a2388c8, tile-r5 |
+| tile cells (estimate) | about 25,000 | 40,309 at synthesis, 47,275 placed | a3cdf13, tile-r7 |
+| tile setup slack, SS | 0 | +9.1 ps (sign-off) | a3cdf13, tile-r7 |
+| tile hold slack, SS and FF | 0 | +15.9 ps, +7.0 ps (sign-off) | a3cdf13, tile-r7 |
 | tile SRAM to merge and compare slack at placement | at least 120 ps | 162.0 ps (estimate: typical-only SRAM view) | 8325372, tile-p5 |
-| tile utilization | 53% at the floorplan | 54.6% at synthesis, 62.3% routed (170 x 132 um) | a2388c8, tile-r5 |
-| tile clock slew at TT, port skew | 60 ps, 55.5 ps | 32.2 ps, 40.4 ps | a2388c8, tile-r5 |
-| tile DRC and LVS | clean | 0 router markers, drc and lvs pass | a2388c8, tile-r5 |
-| static IR drop | tile 1%, top 2% | tile 0.24%; top not run | a2388c8, tile-r5 |
+| tile utilization | 53% at the floorplan | 53.0% at synthesis, 60.5% routed (170 x 135.54 um) | a3cdf13, tile-r7 |
+| tile clock slew at TT, port skew | 60 ps, 55.5 ps | 27.4 ps, 51.6 ps | a3cdf13, tile-r7 |
+| tile DRC and LVS | clean | 0 router markers, drc and lvs pass | a3cdf13, tile-r7 |
+| static IR drop | tile 1%, top 2% | tile 0.22%; top not run | a3cdf13, tile-r7 |
 | SLVT share | at most 28% | tile 0.63%, top 0.18% (placed) | 6faaa2b, own check-targets |
 | low-density area beside the SRAM pins | at least 2,000 um2 below 40% | 2,060 um2 at 12.7% and 10.2% | 90f78a9, tile-p3 |
 | top level setup WNS at placement, SS | no worse than -55 ps | +21.3 ps | bc52c31, cl-p7 |
