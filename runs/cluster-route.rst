@@ -126,5 +126,32 @@ output slewed at 474 ps. Run cl-r7 rebuilds the ``clk_axi`` domain by hand
 below the divider, moves late port registers up the tree, repairs hold to
 8 ps and drops the utilization limit of the repair.
 
+Run cl-r7 after the clock tree (commit 1b181ad):
+
+======================== =============================================
+figure                   value
+======================== =============================================
+register mean at SS      930 ps, after 6 delay stages at the root
+tile 7 clock pin         546 ps (tile insertion 390 ps)
+setup WNS, TNS (SS)      -101.3 ps, -120.8 ps
+hold WNS (FF, flow)      +6.0 ps, with 3,488 hold buffers
+cells                    58,807 without taps
+repair time              23 minutes
+======================== =============================================
+
+The flow's hold figure leaves out the ``clk_axi`` paths (see ``cts.tcl``).
+In an estimate of the tree on the same placement, the ``clk_axi`` registers
+still spread from 900 to 1,240 ps, so their gated groups are not yet level
+with the ungated ones, and the port skew of the AXI ports is expected to
+fail at sign-off.
+
+The first global route of cl-r7 started with 54,126 of overflow (M6 21,550,
+M2 15,814, M4 13,010), horizontal, in the crossbar strip (15,351) and in
+the gcells of the tile pins over the tiles (14,115). The global router's
+stage then failed twice after its five rounds: its incremental routes and
+its parasitic estimate refuse a route with overflow (GRT-0116, EST-0005).
+With the layer derating at 15% instead of 25%, five rounds left 548, most
+of it on M3 (477), and detailed routing ran three rounds on that.
+
 4 Not done
 ==========

@@ -21,28 +21,42 @@ source $::env(PROJECT_DIR)/flow/cta_cluster/legalize.tcl
 # it can, and a full repair here would take longer than detailed routing.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
-# The first full pass keeps the overflow that five rounds of rip-up leave
-# (54,126 on the placement of run cl-r7, horizontal, in the crossbar strip
-# and in the gcells of the tile pins), so that detailed routing, the GDS and
-# sign-off show every open item. Thirty rounds took 1.5 minutes each.
+# Run cl-r7 started with 54,126 of overflow, horizontal, in the crossbar
+# strip and in the gcells of the tile pins, and five rounds of rip-up left
+# 838 with the platform's 25% derating. The derating is 15% here, and the
+# first full pass keeps whatever overflow five rounds leave, so that
+# detailed routing, the GDS and sign-off show every open item. Rounds took
+# 1.5 minutes each.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M7 0.15
 set ::env(GLOBAL_ROUTE_ARGS) "-allow_congestion -congestion_iterations 5 -verbose"
 
-# The stage routes again incrementally after power recovery, and that call
-# stops on any overflow (GRT-0116) whatever the first one allowed. With
-# -allow_congestion there, the routes were then lost to the parasitic
-# estimate (EST-0005), so the overflow error of that call alone is reported
-# and passed over.
+# The stage routes again incrementally around power recovery, which is off
+# here (RECOVER_POWER 0), and that call stopped on the overflow (GRT-0116)
+# that the first pass had allowed, clearing the routes. With
+# -allow_congestion there, the routes were lost to the parasitic estimate
+# (EST-0005). Nothing changes between the two calls, so both are passed over.
 if {[info commands global_route_stock] eq ""} {
   rename global_route global_route_stock
   proc global_route {args} {
-    if {"-end_incremental" ni $args} {
-      return [global_route_stock {*}$args]
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      puts "incremental global route passed over: nothing was changed"
+      return
     }
-    if {[catch {global_route_stock {*}$args} message]} {
-      if {![string match *GRT-0116* $message]} {
+    global_route_stock {*}$args
+  }
+}
+
+# A route that ends with overflow is refused by the parasitic estimate
+# (EST-0005), so the stage's estimate falls back to placement parasitics.
+if {[info commands estimate_parasitics_stock] eq ""} {
+  rename estimate_parasitics estimate_parasitics_stock
+  proc estimate_parasitics {args} {
+    if {[catch {estimate_parasitics_stock {*}$args} message]} {
+      if {"-global_routing" ni $args} {
         error $message
       }
-      puts "incremental global route left overflow: $message"
+      puts "global route estimate refused ($message): placement estimate instead"
+      estimate_parasitics_stock -placement
     }
   }
 }

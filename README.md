@@ -36,16 +36,16 @@ Targets against measured results:
 | tile setup slack, SS | 0 | +9.1 ps (sign-off) | a3cdf13, tile-r7 |
 | tile hold slack, SS and FF | 0 | +15.9 ps, +7.0 ps (sign-off) | a3cdf13, tile-r7 |
 | tile SRAM to merge and compare slack at placement | at least 120 ps | 162.0 ps (estimate: typical-only SRAM view) | 8325372, tile-p5 |
-| tile utilization | 53% at the floorplan | 53.0% at synthesis, 60.5% routed (170 x 135.54 um) | a3cdf13, tile-r7 |
+| tile utilization | 53% at the floorplan | 53.02% at synthesis, 60.5% routed (170 x 135.54 um) | a3cdf13, tile-r7, own check-targets |
 | tile clock slew at TT, port skew | 60 ps, 55.5 ps | 27.4 ps, 51.6 ps | a3cdf13, tile-r7 |
 | tile DRC and LVS | clean | 0 router markers, drc and lvs pass | a3cdf13, tile-r7 |
 | static IR drop | tile 1%, top 2% | tile 0.22%; top not run | a3cdf13, tile-r7 |
-| SLVT share | at most 28% | tile 0.63%, top 0.18% (placed) | 6faaa2b, own check-targets |
+| SLVT share | at most 28% | tile 0.76%, top 1.82% (after the clock tree) | 1b181ad, tile-r7 and cl-r7, own check-targets |
 | low-density area beside the SRAM pins | at least 2,000 um2 below 40% | 2,060 um2 at 12.7% and 10.2% | 90f78a9, tile-p3 |
 | top level setup WNS at placement, SS | no worse than -55 ps | +21.3 ps | bc52c31, cl-p7 |
 | top level cells | 34,000 planned (limit 1.5 times) | 42,210 at synthesis, 52,405 after the clock tree | 6d3bb4c; cc580c9, cl-r4 |
 | top level setup after the clock tree, SS | 0 | -326.7 ps, no repair; global route overflow 46,877 | cc580c9, cl-r4 |
-| channels between tiles, outline | at most 12 um, about 2:1 | 11.872 and 11.910 um, 747.792 x 366.12 um (2.04:1) | own check-targets |
+| channels between tiles, outline | at most 12 um, about 2:1 | 11.872 and 11.880 um, 747.792 x 373.14 um (2.004:1) | 1b181ad, cl-r7, own check-targets |
 | record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | own check-record-latency on the placed top |
 | scan chains | every flop on a chain | tile 4 x 2,346; cluster 16 of 5,287 to 5,288, all shift | own check-scan-shift on the placed top |
 | mesh-stop, AXI, status budgets | 722 ps, 1,000 ps, 556 ps | constrained; not yet timed on a routed top | |
