@@ -1,6 +1,6 @@
 .. ============================================================================
 .. cluster-route.rst
-.. Cluster runs from routability to the clock tree
+.. Cluster runs from routability to the routed top
 .. ============================================================================
 
 ===================================
@@ -153,5 +153,56 @@ its parasitic estimate refuse a route with overflow (GRT-0116, EST-0005).
 With the layer derating at 15% instead of 25%, five rounds left 548, most
 of it on M3 (477), and detailed routing ran three rounds on that.
 
-4 Not done
+4 Run cl-r8 to GDS
+==================
+
+The machine's build folder was lost with the route of cl-r7, so both levels
+were rebuilt from commit 3246d26 in a clean ``build/``. The tile came out as
+tile-r7 had (flow report -10.8 ps, 61% utilization), and its whole sign-off
+run so_tile5 passed with the same figures as so_tile4 (27 passed, setup
++9.1 ps, hold +7.0 ps). The top's run cl-r8 then went through ``make
+cluster-gds``:
+
+======================== =============================================
+figure                   value
+======================== =============================================
+setup WNS, TNS (SS)      -90.1 ps, -148.0 ps after the clock tree
+hold WNS (FF, flow)      +5.2 ps, with 3,659 hold buffers
+cells                    59,033 without taps and fill, 8,936 um2
+SLVT cells               1,044 (1.8%)
+utilization with tiles   69.9% after the clock tree
+clock tree stage         35 minutes
+global route overflow    344 after five rounds (M3 238, M6 58, M7 33)
+detailed route markers   52,260, 16,100, 14,858, 1,518 after rounds 0 to 3
+wire, vias               1,987,851 um, 1,019,280 vias
+detailed route time      2 hours 10 minutes on 8 threads
+GDS                      218 MB, the routed tile merged in
+======================== =============================================
+
+The 1,518 markers left by the router are 453 end-of-line keep-outs (M2
+243), 428 metal spacings (M3 157), 422 shorts (M2 138, M3 110), 109
+end-of-line spacings, 63 cut spacings and 43 rechecks. The flow's own drop
+analysis in the final report read 3.28% on VDD and 2.72% on VSS; it feeds
+every top strap and is not sign-off's figure.
+
+The own checks on cl-r8 (build/checks): ``check-record-latency`` passed
+(L = 3 for all 64 pairs, equal grant and event paths). ``check-xprop``
+fails: Icarus does not parse the concurrent assertions of the crossbar that
+RTL freeze (commit 6045025) brought in, so the four-state RTL bench no
+longer builds. ``check-scan-shift``, ``check-flat-timing``,
+``check-port-budgets``, ``check-clock-slew`` and ``check-targets`` were not
+finished on cl-r8.
+
+5 Not done
 ==========
+
+- The whole sign-off run of the top (run so_cl1 on cl-r8) was started after
+  the GDS and ended before it finished; the top has no sign-off verdict.
+- Global routing keeps 344 of overflow and detailed routing stops after
+  four rounds with 1,518 markers (``cluster.mk``), so the top's DRC cannot
+  pass as routed.
+- Setup misses by 90.1 ps after the clock tree; the ``clk_axi`` registers'
+  gated groups are not level with the ungated ones (Section 3), and the
+  flow's hold excludes ``clk_axi``.
+- The four-state check needs a bench that Icarus can build with the
+  crossbar's concurrent assertions.

@@ -38,6 +38,7 @@ CLUSTER_SETTINGS := $(CLUSTER_CORES) $(DONT_USE_CELLS)
 TILE_GDS := $(TILE_RESULTS)/6_final.gds
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-gds cluster-image
+.PHONY: cluster-route-image
 
 cluster-synth:     $(CLUSTER_RESULTS)/1_synth.odb
 cluster-floorplan: $(CLUSTER_RESULTS)/2_floorplan.odb
@@ -103,3 +104,10 @@ cluster-image: $(CLUSTER_WORK)/cta_cluster_place.png
 $(CLUSTER_WORK)/cta_cluster_place.png: $(CLUSTER_RESULTS)/3_place.odb
 	printf '%s\n' 'read_db $(abspath $<)' 'save_image -width 1200 $(abspath $@)' > $(CLUSTER_WORK)/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(CLUSTER_WORK)/image.tcl
+
+# Routed picture, about 800 pixels wide
+cluster-route-image: $(CLUSTER_WORK)/cta_cluster_route.png
+
+$(CLUSTER_WORK)/cta_cluster_route.png: $(CLUSTER_RESULTS)/6_final.gds scripts/layout_image.tcl
+	IMAGE_ODB=$(abspath $(CLUSTER_RESULTS)/6_final.odb) IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.95 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl

@@ -19,11 +19,20 @@ pins on the north edge.
 The design is not signed off. The RTL is frozen at commit 6045025
 (runs/runs.rst, Section 2), and the outlines derived from it are 170 x
 135.54 um for the tile and 747.792 x 373.14 um for the cluster (doc/spec.rst,
-Section 10). The tile passes its whole `signoff run` (SIGNOFF PASS, run
-so_tile4 on tile-r7). The top level is placed with its scan chains and its
-clock tree, and its first full pass (run cl-r7) is routed with the global
-router's overflow left in place, so its detailed routing, GDS and sign-off
-show every open item rather than a clean result (runs/cluster-route.rst).
+Section 10). The tile passes its whole `signoff run` (SIGNOFF PASS, runs
+so_tile4 and so_tile5 on tile-r7). The top level's first full pass (run
+cl-r8, commit 3246d26) is routed to GDS with its scan chains and clock tree,
+with the global router's overflow (344) left in place and 1,518 detailed
+routing markers after four rounds, so that its sign-off shows every open
+item rather than a clean result (runs/cluster-route.rst, Section 4). The
+top has no sign-off verdict yet: its whole run was not finished.
+
+![Routed cluster](runs/cta_cluster_route.png)
+
+The routed cluster (run cl-r8, 747.792 x 373.14 um): two rows of four tiles,
+the crossbar strip along the north edge, the register block and clock roots
+in the west strip and the mesh-stop buffers in the south strip; M7 runs over
+the tiles (spec Section 10.2).
 
 Targets against measured results:
 
@@ -39,14 +48,15 @@ Targets against measured results:
 | tile utilization | 53% at the floorplan | 53.02% at synthesis, 60.5% routed (170 x 135.54 um) | a3cdf13, tile-r7, own check-targets |
 | tile clock slew at TT, port skew | 60 ps, 55.5 ps | 27.4 ps, 51.6 ps | a3cdf13, tile-r7 |
 | tile DRC and LVS | clean | 0 router markers, drc and lvs pass | a3cdf13, tile-r7 |
-| static IR drop | tile 1%, top 2% | tile 0.22%; top not run | a3cdf13, tile-r7 |
+| static IR drop | tile 1%, top 2% | tile 0.22%; top not by sign-off (the flow's own analysis, fed at every strap: 3.28%) | a3cdf13, tile-r7; 3246d26, cl-r8 |
 | SLVT share | at most 28% | tile 0.76%, top 1.82% (after the clock tree) | 1b181ad, tile-r7 and cl-r7, own check-targets |
 | low-density area beside the SRAM pins | at least 2,000 um2 below 40% | 2,060 um2 at 12.7% and 10.2% | 90f78a9, tile-p3 |
 | top level setup WNS at placement, SS | no worse than -55 ps | +21.3 ps | bc52c31, cl-p7 |
-| top level cells | 34,000 planned (limit 1.5 times) | 42,210 at synthesis, 52,405 after the clock tree | 6d3bb4c; cc580c9, cl-r4 |
-| top level setup after the clock tree, SS | 0 | -326.7 ps, no repair; global route overflow 46,877 | cc580c9, cl-r4 |
+| top level cells | 34,000 planned (limit 1.5 times) | 44,518 at synthesis, 59,033 routed | 6045025; 3246d26, cl-r8 |
+| top level setup after the clock tree, SS | 0 | -90.1 ps (flow), hold +5.2 ps at FF; global route overflow 344 | 3246d26, cl-r8 |
+| top level DRC | clean | 1,518 detailed-routing markers after four rounds; no sign-off drc yet | 3246d26, cl-r8 |
 | channels between tiles, outline | at most 12 um, about 2:1 | 11.872 and 11.880 um, 747.792 x 373.14 um (2.004:1) | 1b181ad, cl-r7, own check-targets |
-| record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | own check-record-latency on the placed top |
+| record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | 3246d26, cl-r8, own check-record-latency on the routed top |
 | scan chains | every flop on a chain | tile 4 x 2,346; cluster 16 of 5,287 to 5,288, all shift | own check-scan-shift on the placed top |
 | mesh-stop, AXI, status budgets | 722 ps, 1,000 ps, 556 ps | constrained; not yet timed on a routed top | |
 | stall-free forwarding change | no stall cycle | not started | |
