@@ -262,6 +262,12 @@ request credits, then one for each request, and answers every request after
 four to eight cycles with zero load data, so the homes count errors and the
 status path is exercised. The run ends with a ``STOP``.
 
+Icarus does not parse concurrent assertions with implication and ``$past``,
+such as the crossbar's, so the RTL run reads copies of the sources from which
+each ``assert property`` statement is removed (five in ``cta_xbar.sv`` and
+``cta_xbar_fifo.sv``); the report counts them, and a statement that is left
+in fails the check. The sign-off bench runs those assertions.
+
 From the release of the resets on, the outputs below are sampled at every
 falling clk edge. Any X or Z fails the check, as does a register access
 that stalls or a run in which no tile sends a request.
@@ -365,6 +371,19 @@ check-scan-shift-fault     pass    tile chain 0 stuck at 0 and cluster chain 4 s
                                    at 1, each level one chain short of its flops
 check-xprop-fault          pass    ``status`` and ``irq`` unknown in five cycles
 check-targets-fault        pass    17.872 um between ``u_tile0`` and ``u_tile1``
+========================== ======= ===================================================
+
+On the routed levels (tile-r7 and cluster run cl-r8, commit 3246d26, with
+the assertion copies above), the results below were read; the checks not
+listed were not finished on them.
+
+========================== ======= ===================================================
+check                      verdict figures
+========================== ======= ===================================================
+record latency             pass    L = 3 for all 64 pairs, grant and event paths equal
+scan shift, tile           pass    four chains of 2,346 hold all 9,384 flops
+four-state, RTL            pass    3,270 cycles and 5,933 requests, no unknown output
+check-xprop-fault          pass    ``status`` and ``irq`` unknown (RTL with copies)
 ========================== ======= ===================================================
 
 The simulation treats the gated ``clk_axi`` as arriving with ``clk``, so a

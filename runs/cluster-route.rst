@@ -187,11 +187,14 @@ every top strap and is not sign-off's figure.
 
 The own checks on cl-r8 (build/checks): ``check-record-latency`` passed
 (L = 3 for all 64 pairs, equal grant and event paths). ``check-xprop``
-fails: Icarus does not parse the concurrent assertions of the crossbar that
-RTL freeze (commit 6045025) brought in, so the four-state RTL bench no
-longer builds. ``check-scan-shift``, ``check-flat-timing``,
-``check-port-budgets``, ``check-clock-slew`` and ``check-targets`` were not
-finished on cl-r8.
+first failed to build: Icarus does not parse the concurrent assertions of
+the crossbar that RTL freeze (commit 6045025) brought in. The check now
+reads copies of the RTL without them (doc/checks.rst, Section 2.2), and
+its RTL run passed (3,270 cycles, no unknown output); its fault twin still
+fails on the forced X. The tile's scan shift passed on the routed tile.
+The netlist half of ``check-xprop``, the cluster's ``check-scan-shift``,
+``check-flat-timing``, ``check-port-budgets``, ``check-clock-slew`` and
+``check-targets`` were not finished on cl-r8.
 
 5 Not done
 ==========
@@ -204,5 +207,5 @@ finished on cl-r8.
 - Setup misses by 90.1 ps after the clock tree; the ``clk_axi`` registers'
   gated groups are not level with the ungated ones (Section 3), and the
   flow's hold excludes ``clk_axi``.
-- The four-state check needs a bench that Icarus can build with the
-  crossbar's concurrent assertions.
+- The own checks listed above as not finished have no result on the
+  routed top.

@@ -31,8 +31,26 @@ case $SOURCE in
   rtl)
     rtl=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("designs/cta_cluster.json"))["files"]))') \
       || fail "the cluster's file list could not be read"
+    # Icarus does not parse concurrent assertions with implication and
+    # $past, so the RTL is read through copies without them. They check
+    # protocol, not values, and the bench of sign-off runs them.
+    mkdir -p "$OUT/rtl_copy"
     for file in $rtl; do
-      sources+=("$root/$file")
+      [ -s "$root/$file" ] || fail "$root/$file is missing"
+      copy="$OUT/rtl_copy/$(basename "$file")"
+      removed=$(python3 - "$root/$file" "$copy" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+pattern = re.compile(r"assert\s+property\s*\(.*?\)\s*\)\s*;", re.S)
+out, count = pattern.subn("", text)
+if "assert property" in out:
+    sys.exit("an assertion was left in " + sys.argv[1])
+open(sys.argv[2], "w").write(out)
+print(count)
+PY
+      ) || fail "the assertions of $file could not be removed"
+      [ "$removed" -gt 0 ] && say "$file: $removed concurrent assertions left out"
+      sources+=("$copy")
     done
     ;;
   netlist)
