@@ -201,6 +201,12 @@ The netlist half of ``check-xprop``, the cluster's ``check-scan-shift``,
 
 - The whole sign-off run of the top (run so_cl1 on cl-r8) was started after
   the GDS and ended before it finished; the top has no sign-off verdict.
+  Before it ended it reported structure failing (``s_axi_bresp[0]`` and
+  ``s_axi_rresp[0]`` constant and not listed; nine clock-tree load cells,
+  ``clkload609`` to ``clkload617``, with undriven inputs) and equiv failing
+  (``scan_in[0]`` and ``scan_in[2]`` of every tile differ from the
+  synthesized netlist), and design, bench, placement, crossings, coverage,
+  grid and macros passing.
 - Global routing keeps 344 of overflow and detailed routing stops after
   four rounds with 1,518 markers (``cluster.mk``), so the top's DRC cannot
   pass as routed.
