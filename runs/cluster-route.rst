@@ -214,4 +214,9 @@ The netlist half of ``check-xprop``, the cluster's ``check-scan-shift``,
   gated groups are not level with the ungated ones (Section 3), and the
   flow's hold excludes ``clk_axi``.
 - The own checks listed above as not finished have no result on the
-  routed top.
+  routed top, except that ``check-flat-timing`` finished its func session
+  at SS before the end: setup WNS -733.1 ps over 7,874 endpoints and hold
+  WNS -279.9 ps over 1,525, with extracted parasitics of both levels. Its
+  worst path ends at the enable of the crossbar clock gate ``_76557_``,
+  clocked at 848 ps against 1,169 ps at the launching register, so the
+  routed tree is far from the estimate of the clock tree stage.
