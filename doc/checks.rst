@@ -374,15 +374,29 @@ check-targets-fault        pass    17.872 um between ``u_tile0`` and ``u_tile1``
 ========================== ======= ===================================================
 
 On the routed levels (tile-r7 and cluster run cl-r8, commit 3246d26, with
-the assertion copies above), the results below were read; the checks not
-listed were not finished on them.
+the scripts of commit 3767c3c and the assertion copies above), every check
+ran; the results are below. The static drop comes from the sign-off runs
+so_tile5 and so_cl4.
 
 ========================== ======= ===================================================
 check                      verdict figures
 ========================== ======= ===================================================
 record latency             pass    L = 3 for all 64 pairs, grant and event paths equal
 scan shift, tile           pass    four chains of 2,346 hold all 9,384 flops
+scan shift, cluster        pass    16 chains hold all 84,597 flops
 four-state, RTL            pass    3,270 cycles and 5,933 requests, no unknown output
+four-state, netlists       pass    850 cycles and 1,096 requests, no unknown output
+flat timing                fail    func SS setup -733.1 ps, hold -279.9 ps; func FF
+                                   hold -320.8 ps; shift SS hold -279.9 ps; shift FF
+                                   hold -320.8 ps
+port budgets               fail    58 negative margins; worst input setup -459.4 ps,
+                                   worst output hold -327.2 ps at FF
+clock slew                 pass    no clock-path limit in either level's constraints
+SLVT share                 pass    tile 0.76%, cluster 1.77%
+tile start utilization     pass    53.02%
+tile utilization           shown   60.52% routed
+channels, outline          pass    11.872 and 11.880 um; 2.004 to 1
+static IR drop             fail    tile 0.216%, cluster 13.125%, both 13.341%
 check-xprop-fault          pass    ``status`` and ``irq`` unknown (RTL with copies)
 ========================== ======= ===================================================
 

@@ -185,38 +185,165 @@ end-of-line spacings, 63 cut spacings and 43 rechecks. The flow's own drop
 analysis in the final report read 3.28% on VDD and 2.72% on VSS; it feeds
 every top strap and is not sign-off's figure.
 
-The own checks on cl-r8 (build/checks): ``check-record-latency`` passed
-(L = 3 for all 64 pairs, equal grant and event paths). ``check-xprop``
-first failed to build: Icarus does not parse the concurrent assertions of
-the crossbar that RTL freeze (commit 6045025) brought in. The check now
-reads copies of the RTL without them (doc/checks.rst, Section 2.2), and
-its RTL run passed (3,270 cycles, no unknown output); its fault twin still
-fails on the forced X. The tile's scan shift passed on the routed tile.
-The netlist half of ``check-xprop``, the cluster's ``check-scan-shift``,
-``check-flat-timing``, ``check-port-budgets``, ``check-clock-slew`` and
-``check-targets`` were not finished on cl-r8.
+The own checks on cl-r8 are in Section 6, and its sign-off run in Section 5.
 
-5 Not done
+5 Sign-off run so_cl4
+=====================
+
+``signoff run signoff/cta_cluster.toml -j 8 --record`` ran whole on the
+files of cl-r8 (commit 3767c3c, whose configuration and constraints are
+those of 3246d26) and ended after 136 minutes with SIGNOFF FAIL: 19 checks
+passed and 10 failed (equiv, rtl, structure, routing, ir, drc, lvs, slack,
+clocks and electrical). Its figures are in runs/signoff.csv, and the
+verdict and failing lines of each check in
+runs/signoff-cta_cluster-so_cl4.txt.
+
+Two earlier whole runs on the same files were ended by the kernel's
+out-of-memory killer, which took the sign-off process itself: so_cl2 at
+``-j 11`` (12 GB, beside two Yosys runs of 8.8 and 3.9 GB and the own
+checks' Verilator build of 4.5 GB) and so_cl3 at ``-j 12``, alone (15 GB,
+while the two proof runs of ``mutants`` held 14.5 GB each); the machine has
+48 GB. In run so_cl1 (previous section) the killer had taken one Yosys run
+of 16 GB before the session's end stopped it. Run so_cl4 had eight cores
+and 24 GB of swap, and its memory in use peaked at 45 GB without reaching
+the swap.
+
+The checks of so_cl4, in the order they ended:
+
+=========== ======= ================================================================
+check       verdict failing items and figures
+=========== ======= ================================================================
+lock        pass
+size        pass
+design      pass
+structure   fail    ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant outputs not
+                    listed under ``[[allow]]``; 9 clock-tree load cells
+                    (``clkload609`` to ``clkload617``) have no driver on ``A``
+crossings   pass
+placement   pass
+bench       pass    15 of 15
+coverage    pass
+grid        pass
+equiv       fail    16 of 3,008 tile inputs (``scan_in[0]`` and ``scan_in[2]`` of each
+                    tile) differ from the synthesized netlist; the registers pass
+gatesim     pass    24 of 24
+parasitics  pass
+electrical  fail    slew over 320 ps at 8,216 pins (SS), worst 1,468 ps at the enable
+                    of clock gate ``clone_1__76555_``; capacitance over 46.08 fF at 3
+                    pins, worst 61.9 fF at ``_61559_/Y``; both modes, every corner
+slack       fail    setup at SS -733.1 ps, 8,020 of 22,011 endpoints, TNS -1,853 ns
+                    (``u_xbar.g_home[5].u_fifo.offer[4]`` to the enable of gate
+                    ``_76557_``); hold -204.1 ps at SS (``u_cfg_net.access_rdata``
+                    to ``u_regs.s_axi_rdata``), -221.6 ps at FF over 1,970 endpoints
+                    (``u_tile1/rec_out_data`` to ``u_xbar.stage_a_data``); output
+                    setup -144.4 ps at SS (``ms6_req_data[32]``), output hold
+                    -128.7 ps at FF (``ms4_req_data[137]``); setup at TT -222.7 ps
+                    and at FF -190.9 ps (``ms4_rsp_data[101]`` into ``u_tile4``)
+corners     pass
+macros      pass
+power       pass
+rtl         fail    2,352 of 3,645 registers' next states differ from the RTL, 24
+                    tile inputs differ; 5,892 registers of the RTL, 5,568 of them
+                    the crossbar's FIFO bodies (``u_xbar.g_home[].u_fifo.body``),
+                    have no partner among the final netlist's 5,843 unnamed ones
+mutants     pass    survivors 13, 26 (all draw), 94, 102 (control draw)
+ir          fail    13.1% on VDD (91.7 mV) and 13.1% on VSS (91.9 mV), at the
+                    centre of a tile instance
+lvs         fail    118 shorts traced in the GDS, one of them VDD to VSS
+exceptions  pass
+clocks      fail    ``clk_axi`` port skew 229.4 ps at SS (limit 111.1), 93 of 98 port
+                    registers over, 209.4 ps at TT, 197.4 ps at FF; clock slew at TT
+                    431.9 ps at ``scan_lockup_0_1/CLK`` (limit 60), 42 pins over
+constrained pass
+sdc         pass
+routing     fail    26 of 30 items fail: the router's check lists 1,489 markers (415
+                    shorts, 428 metal spacings, 453 end-of-line keep-outs, 109
+                    end-of-line spacings, 63 cut spacings, 21 cut shorts), and the
+                    trace of the wires finds 324 shorts
+drc         fail    14 of 17 rules fail on 570 of the die's 2,850 windows (the
+                    deck's draw): M6.W.2 (M6 wider than 640 nm) 640 markers,
+                    M4.AUX.3 74, M4.S.1 50, M4.S.2 36, M7.W.2 31, M5.S.2 20,
+                    M6.S.1 18, M5.AUX.3 16, V3.S.2 14, V3.S.1 4, M6.AUX.3 2, V3.W.1,
+                    V4.S.1-2-3 and V6.S.1-2-3 one each; 225,463 markers in 18 rules
+                    that stock blocks break too are not judged
+levels      pass    the tile's own run (so_tile5) passes on the same GDS and RTL
+goals       pass
+=========== ======= ================================================================
+
+What the failing items show:
+
+- The drop is lumped: each tile's power (27.5 mW, 39 mA) enters the top's
+  grid as one node at the tile's centre, on the tile's M6 supply pins,
+  which the top joins only through the two pairs of M7 straps near the
+  tile's side edges (``pdn.tcl``). All 8 tile nodes read 88.9 to 91.9 mV;
+  no other node of the top drops more than 11.2 mV (1.6%), the clock
+  delay buffers beside tile 5. M7 straps over the tiles' middle would give
+  that node a short path to the mesh.
+- The slack misses come from the routed clock tree and from long routed
+  wires in the crossbar strip. Section 6 gives the clock paths read at SS:
+  the launching register of the worst path is clocked at 1,169 ps through
+  the top's register tree, the clock gate that it feeds at 848 ps, and the
+  tile register of the worst hold path at 810 ps, so that the path into
+  the gate loses 321 ps and the tile outputs into the crossbar miss hold
+  by up to 222 ps at FF. The data path
+  of the worst setup path alone takes 1,467.7 ps, with slews up to 323 ps
+  on 20 fF nets, where the flow's estimate after the clock tree gave -90.1
+  ps in all.
+- The unnamed registers of ``rtl`` are the crossbar FIFOs' storage, which
+  synthesis maps from memories without keeping the RTL's names; equiv with
+  the synthesized netlist proves them.
+- Of the 1,489 markers that sign-off's router check lists, 1,073 lie in
+  the middle of the crossbar strip (x 285 to 445 um, y 285 to 350 um).
+  Every net of the five shorts that ``lvs`` names also has router markers.
+
+6 Own checks on cl-r8
+=====================
+
+The own checks ran on tile-r7 and cl-r8 with the scripts of commit 3767c3c
+(``make`` targets, reports in build/checks); ``check-record-latency`` ran
+on the same databases before, with the same script.
+
+======================= ======= ==============================================================
+check                   verdict figures
+======================= ======= ==============================================================
+check-record-latency    pass    L = 3 for all 64 pairs, grant and event paths equal
+check-scan-shift        pass    tile: four chains of 2,346 hold all 9,384 flops; cluster: 16
+                                chains hold all 84,597 flops (9,525 top-level, 8 x 9,384)
+check-xprop             pass    RTL 3,270 cycles, netlists 850 cycles, no unknown control
+                                output after the resets
+check-flat-timing       fail    func SS: setup -733.1 ps (7,874 endpoints), hold -279.9 ps
+                                (1,525); func FF: hold -320.8 ps (3,610); shift SS: hold
+                                -279.9 ps (1,524); shift FF: hold -320.8 ps (3,609)
+check-port-budgets      fail    58 negative margins over the eight placements; worst input
+                                setup -459.4 ps (``u_tile0/scan_in[2]``), worst output hold
+                                -327.2 ps at FF (``u_tile1/rec_out_data[166]``)
+check-clock-slew        pass    neither level's constraints limit clock-path slew, so nothing
+                                is measured; sign-off's clocks check holds the limit
+check-targets           fail    static drop 13.125% at the top (limit 2%) and 13.341% over both
+                                levels (limit 3%), from so_cl4 and so_tile5; SLVT share
+                                tile 0.76%, cluster 1.77%; tile start utilization 53.02%,
+                                routed 60.52%; channels 11.872 and 11.880 um; outline 2.004:1
+======================= ======= ==============================================================
+
+Flat timing and sign-off's slack name the same worst setup path (-733.1 ps).
+Its clock paths, read in a session of their own (func, SS): the launching
+register ``u_xbar.g_home[5].u_fifo.offer[4]`` is clocked through six
+``clock_tree_delay`` buffers, the root, four wire buffers (one of them
+168 ps) and thirteen buffers of the register tree, 1,169.2 ps in all; the
+clock gate ``_76557_`` shares the root and the wire buffers and then passes
+twelve ``delaybuf`` cells and two ``clkbuf`` levels, 847.7 ps. The clock
+arrivals at all 86,438 pins named ``CLK`` in both levels (registers, clock
+gates and SRAMs) spread from 400 to 1,399 ps: 12,653 in 800 to 899 ps,
+43,543 in 900 to 999, 13,743 in 1,000 to 1,099 and 15,633 in 1,100 to
+1,199 ps.
+
+7 Not done
 ==========
 
-- The whole sign-off run of the top (run so_cl1 on cl-r8) was started after
-  the GDS and ended before it finished; the top has no sign-off verdict.
-  Before it ended it reported structure failing (``s_axi_bresp[0]`` and
-  ``s_axi_rresp[0]`` constant and not listed; nine clock-tree load cells,
-  ``clkload609`` to ``clkload617``, with undriven inputs) and equiv failing
-  (``scan_in[0]`` and ``scan_in[2]`` of every tile differ from the
-  synthesized netlist), and design, bench, placement, crossings, coverage,
-  grid and macros passing.
+- The top fails sign-off in structure, equiv, electrical, slack, rtl, ir,
+  lvs, clocks, routing, drc (Section 5); each stands in signoff/pending
+  with its figure.
 - Global routing keeps 344 of overflow and detailed routing stops after
-  four rounds with 1,518 markers (``cluster.mk``), so the top's DRC cannot
-  pass as routed.
-- Setup misses by 90.1 ps after the clock tree; the ``clk_axi`` registers'
-  gated groups are not level with the ungated ones (Section 3), and the
-  flow's hold excludes ``clk_axi``.
-- The own checks listed above as not finished have no result on the
-  routed top, except that ``check-flat-timing`` finished its func session
-  at SS before the end: setup WNS -733.1 ps over 7,874 endpoints and hold
-  WNS -279.9 ps over 1,525, with extracted parasitics of both levels. Its
-  worst path ends at the enable of the crossbar clock gate ``_76557_``,
-  clocked at 848 ps against 1,169 ps at the launching register, so the
-  routed tree is far from the estimate of the clock tree stage.
+  four rounds with 1,518 markers (``cluster.mk``).
+- The flow's hold repair leaves out the ``clk_axi`` paths, and the
+  ``clk_axi`` registers' gated groups are not level with the ungated ones.

@@ -40,6 +40,7 @@ cl-r4   cluster  cts      -326.7   -40,817    -375.2    46,877   --    52,405 8,
 cl-r7   cluster  cts      -101.3   -120.8     +6.0      548      --    58,807 --         1b181ad
 cl-r8   cluster  cts      -90.1    -148.0     +5.2      344      --    59,033 8,936      3246d26
 cl-r8   cluster  route    --       --         --        344      1,518 59,033 8,936      3246d26
+cl-r8   cluster  signoff  -733.1   -1,853,000 -221.6    344      1,489 59,033 8,936      3767c3c
 ======= ======== ======== ======== ========== ========= ======== ===== ====== ========== ==============
 
 From the clock tree on, overflow is the global router's, DRC is the
@@ -57,7 +58,9 @@ give the flow's figures after the clock tree with hold repair, and the
 overflow that five rounds of global routing left; the route of cl-r7 was
 lost with the machine's build folder. The cl-r8 route row gives the
 detailed router's markers after four rounds; no timing was reported after
-routing, and the top has no sign-off verdict yet.
+routing by the flow. The cl-r8 signoff row is the whole sign-off run so_cl4
+(SIGNOFF FAIL, ``cluster-route.rst`` Section 5): its slack at SS and FF and
+the markers of its router check.
 
 Area is standard-cell area without taps; in the tile the four SRAMs add
 6,224 um2, and the cluster's cells are counted without its eight tiles.

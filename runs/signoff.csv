@@ -1,4 +1,19 @@
 name,figure,value
+cta_cluster,bench_requests_per_kcycle,1992
+cta_cluster,bench_window_end_ns,5340
+cta_cluster,bench_window_start_ns,892
+cta_cluster,cell_area_um2,8935.6
+cta_cluster,core_area_um2,276615
+cta_cluster,die_area_um2,279031
+cta_cluster,excepted_endpoints,0
+cta_cluster,exceptions,1
+cta_cluster,hold_slack_ns,-0.221619
+cta_cluster,period_ns,1.111
+cta_cluster,power_mw,251.003
+cta_cluster,setup_slack_ns,-0.733051
+cta_cluster,synth_cells,44518
+cta_cluster,timed_endpoints,47254
+cta_cluster,wire_length_um,1.98785e+06
 cta_tile,bench_requests_per_kcycle,1992
 cta_tile,bench_window_end_ns,5340
 cta_tile,bench_window_start_ns,892

@@ -24,8 +24,13 @@ so_tile4 and so_tile5 on tile-r7). The top level's first full pass (run
 cl-r8, commit 3246d26) is routed to GDS with its scan chains and clock tree,
 with the global router's overflow (344) left in place and 1,518 detailed
 routing markers after four rounds, so that its sign-off shows every open
-item rather than a clean result (runs/cluster-route.rst, Section 4). The
-top has no sign-off verdict yet: its whole run was not finished.
+item rather than a clean result (runs/cluster-route.rst, Section 4). Its
+whole `signoff run` (run so_cl4, commit 3767c3c) gives SIGNOFF FAIL: 19
+checks pass and 10 fail (equiv, rtl, structure, routing, ir, drc, lvs,
+slack, clocks, electrical), each listed with its figure in
+`signoff/pending` (runs/cluster-route.rst, Sections 5 to 7). At 12 cores
+the top's sign-off run ran out of the machine's 48 GB and was killed; at 8
+(`-j 8`, as `make signoff` runs it) its memory peaked at 45 GB.
 
 ![Routed cluster](runs/cta_cluster_route.png)
 
@@ -48,17 +53,18 @@ Targets against measured results:
 | tile utilization | 53% at the floorplan | 53.02% at synthesis, 60.5% routed (170 x 135.54 um) | a3cdf13, tile-r7, own check-targets |
 | tile clock slew at TT, port skew | 60 ps, 55.5 ps | 27.4 ps, 51.6 ps | a3cdf13, tile-r7 |
 | tile DRC and LVS | clean | 0 router markers, drc and lvs pass | a3cdf13, tile-r7 |
-| static IR drop | tile 1%, top 2% | tile 0.22%; top not by sign-off (the flow's own analysis, fed at every strap: 3.28%) | a3cdf13, tile-r7; 3246d26, cl-r8 |
-| SLVT share | at most 28% | tile 0.76%, top 1.82% (after the clock tree) | 1b181ad, tile-r7 and cl-r7, own check-targets |
+| static IR drop | tile 1%, top 2% | tile 0.22%; top 13.1%, at the node where each tile's current enters the top's grid | a3cdf13, tile-r7; 3767c3c, cl-r8, so_cl4 |
+| SLVT share | at most 28% | tile 0.76%, top 1.77% (routed) | 3767c3c, tile-r7 and cl-r8, own check-targets |
 | low-density area beside the SRAM pins | at least 2,000 um2 below 40% | 2,060 um2 at 12.7% and 10.2% | 90f78a9, tile-p3 |
 | top level setup WNS at placement, SS | no worse than -55 ps | +21.3 ps | bc52c31, cl-p7 |
 | top level cells | 34,000 planned (limit 1.5 times) | 44,518 at synthesis, 59,033 routed | 6045025; 3246d26, cl-r8 |
 | top level setup after the clock tree, SS | 0 | -90.1 ps (flow), hold +5.2 ps at FF; global route overflow 344 | 3246d26, cl-r8 |
-| top level DRC | clean | 1,518 detailed-routing markers after four rounds; no sign-off drc yet | 3246d26, cl-r8 |
+| top level slack, routed (sign-off) | 0 | setup -733.1 ps at SS, hold -221.6 ps at FF | 3767c3c, cl-r8, so_cl4 |
+| top level DRC and LVS | clean | 1,489 router markers (sign-off's check); drc 14 of 17 rules fail on 570 of 2,850 windows; lvs 118 shorts | 3767c3c, cl-r8, so_cl4 |
 | channels between tiles, outline | at most 12 um, about 2:1 | 11.872 and 11.880 um, 747.792 x 373.14 um (2.004:1) | 1b181ad, cl-r7, own check-targets |
 | record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | 3246d26, cl-r8, own check-record-latency on the routed top |
-| scan chains | every flop on a chain | tile 4 x 2,346; cluster 16 of 5,287 to 5,288, all shift | own check-scan-shift on the placed top |
-| mesh-stop, AXI, status budgets | 722 ps, 1,000 ps, 556 ps | constrained; not yet timed on a routed top | |
+| scan chains | every flop on a chain | tile 4 x 2,346; cluster 16 of 5,287 to 5,288, all shift | 3767c3c, tile-r7 and cl-r8, own check-scan-shift |
+| mesh-stop, AXI, status budgets | 722 ps, 1,000 ps, 556 ps | output setup -144.4 ps at SS (ms6_req_data[32]), output hold -128.7 ps at FF; clk_axi port skew 229.4 ps (limit 111.1) | 3767c3c, cl-r8, so_cl4 |
 | stall-free forwarding change | no stall cycle | not started | |
 
 The tile figures marked sign-off come from `signoff run signoff/cta_tile.toml`
