@@ -912,9 +912,10 @@ pitch of 40 um, aligned with the cluster's origin. VDD bumps stand at
 each net repeat at 80 um, and the other sites carry other supplies and
 signals. Each bump has a 20 um pad and feeds every M9 strap of its net under
 the pad, at each crossing with an M8 strap of that net. The cluster has 50
-VDD and 45 VSS bumps, and each carries about 7 mA. The sign-off
-configuration does not give them as its sources yet, so sign-off still
-feeds the grid over every M9 strap.
+VDD and 45 VSS bumps, and each carries about 7 mA. Sign-off takes them
+as its sources: 452 VDD and 545 VSS points, each the crossing of an M9 and
+an M8 strap of the net under a pad, which ``make cluster-power-sources``
+writes from the floorplan's grid.
 
 The kit's M9 has 0.4 ohm per square, so the bump pitch sets most of the
 drop. The table below gives the worst static drop of the top level with the

@@ -3,7 +3,7 @@
 # Sign-off configuration of the cluster top level
 # ==============================================================================
 
-include = "signoff/cta_cluster.limits.toml"
+include = ["signoff/cta_cluster.limits.toml", "signoff/cta_cluster.sources.toml"]
 design  = "designs/cta_cluster.json"
 
 [files]

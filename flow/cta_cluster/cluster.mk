@@ -143,3 +143,20 @@ cluster-routed-timing: $(ROUTED_TIMING_ODB)
 	  done; \
 	done
 	@head -q -n 1 $(ROUTED_TIMING_REPORTS)/routed_timing_{func,shift}_{slow,fast}.txt
+
+# ------------------------------------------------------------------------------
+# Power sources
+# ------------------------------------------------------------------------------
+
+# Sign-off's feed points of the grid: the crossings of the M8 and M9 straps
+# under the assumed bump pads. The bump pitch, pad and offsets can be given
+# as POWER_BUMP_PITCH, POWER_BUMP_PAD, POWER_VDD_BUMP_OFFSET and
+# POWER_VSS_BUMP_OFFSET.
+POWER_SOURCES_ODB  ?= $(CLUSTER_RESULTS)/2_floorplan.odb
+POWER_SOURCES_TOML := signoff/cta_cluster.sources.toml
+
+.PHONY: cluster-power-sources
+
+cluster-power-sources: $(POWER_SOURCES_ODB)
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cta_cluster/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
+	  POWER_SOURCES_ODB=$(abspath $<) POWER_SOURCES_TOML=$(abspath $(POWER_SOURCES_TOML))
