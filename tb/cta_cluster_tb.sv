@@ -251,6 +251,7 @@ module cta_cluster_tb;
   int      errors;
   int      error_limit;
   longint  watchdog;
+  int      forwarding;
 
   function automatic int total_errors();
     return errors + u_fabric.errors + u_axi.errors;
@@ -718,16 +719,374 @@ module cta_cluster_tb;
   endtask
 
   // ==========================================================================
+  // Same-chunk trials
+  // Each trial answers a fresh load of tile t and acknowledges a store to
+  // the load's chunk so that the commit reaches a home with nothing else to
+  // do one cycle ahead of the check. Where the home forwards its write
+  // buffer (+forwarding=1), it must count no stall cycle and evaluate the
+  // check in the cycle of a check with nothing ahead of it. Otherwise it
+  // must hold the check two cycles (spec Section 5.3). A wrong byte must be
+  // counted as an error either way, and the first-error capture must show
+  // the store's byte as the last value.
+  // ==========================================================================
+
+  localparam int TRIAL_REFERENCE = 0;
+  localparam int TRIAL_WRONG     = 1;
+  localparam int TRIAL_CORRECT   = 2;
+  localparam int TRIAL_SKEW      = 3;
+  localparam int TRIAL_GAP       = 4;
+  localparam int TRIAL_TRAILING  = 5;
+
+  // A load fresher than this keeps its check within the long limit.
+  localparam int FRESH_CYCLES  = 36;
+  localparam int STALE_CYCLES  = 100;
+  localparam int RELEASE_GAP   = 24;
+  localparam int QUIET_CYCLES  = CHECK_DELAY + 48;
+  localparam int SEARCH_CYCLES = 4000;
+  localparam int TRIAL_TRIES   = 4;
+
+  int     same_chunk_stalls;
+  int     same_chunk_trials;
+  int     disturbed_trials;
+  int     reference_latency;
+  int     timed_trials [6];
+
+  function automatic string trial_name(input int kind);
+    case (kind)
+      TRIAL_REFERENCE: return "reference";
+      TRIAL_WRONG:     return "wrong byte";
+      TRIAL_CORRECT:   return "correct";
+      TRIAL_SKEW:      return "skew D";
+      TRIAL_GAP:       return "two cycles behind";
+      default:         return "trailing check";
+    endcase
+  endfunction
+
+  // stall cycles that rule 1 of the frozen home adds to a trial
+  function automatic int trial_stalls(input int kind);
+    if (forwarding != 0 || kind == TRIAL_REFERENCE)
+      return 0;
+    return (kind == TRIAL_GAP) ? 1 : 2;
+  endfunction
+
+  // Cycles by which the acknowledge leads the load data plus D. The commit
+  // is generated in the cycle after the acknowledge and the check D + 1
+  // cycles after the data, so a lead of 1 puts the check right behind the
+  // commit. With a lead of 0 they fall in one cycle, the check waits one
+  // cycle at the tile and is still right behind.
+  function automatic int trial_lead(input int kind);
+    case (kind)
+      TRIAL_SKEW: return 0;
+      TRIAL_GAP:  return 2;
+      default:    return 1;
+    endcase
+  endfunction
+
+  // CHECKS to STALLS, ERR0 and ERR1 of one home
+  task automatic read_home(input int home, output logic [31:0] value [16]);
+    for (int r = int'(REG_CHECKS); r <= int'(REG_ERR1); r++)
+      if (r <= int'(REG_STALLS) || r >= int'(REG_ERR0))
+        reg_read(tile_address(home, 4'(r)), value[r]);
+  endtask
+
+  task automatic wait_quiet(input int tile);
+    longint start;
+    start = u_fabric.cycle;
+    while ((u_fabric.scheduled[tile] != 0 || u_fabric.cycle < u_fabric.last_delivery[tile] + QUIET_CYCLES)
+           && u_fabric.cycle < start + 2000)
+      wait_cycles(1);
+  endtask
+
+  // The tile gets no request credit back while a trial is prepared, so that
+  // it falls silent and no record of its own comes between the commit and
+  // the check. Credits are handed back a few at a time for new
+  // requests, and a trial starts once the tile is silent with a fresh load
+  // and a held store of its chunk, as find_pair gives them. At most two
+  // stores are held, so that the tile's queue for the home keeps a place for
+  // the commit and for each check. Extra stores and loads too old for a
+  // trial are answered one at a time, far enough apart that their records
+  // can not stall the home, and each such load is counted unverifiable there
+  // because of its long flag.
+  task automatic find_trial(input int tile, input int kind, output int store_tag, output int load_tag,
+                            output int second_tag, output int wrong_byte, output int second_byte, output bit found,
+                            inout int old_loads);
+    longint      start;
+    longint      released;
+    int          answer;
+    bit          silent;
+    logic [15:0] shared;
+    logic [15:0] second_bytes;
+
+    start    = u_fabric.cycle;
+    released = u_fabric.cycle;
+    found    = 0;
+    while (!found && u_fabric.cycle < start + SEARCH_CYCLES) begin
+      wait_cycles(1);
+      silent = u_fabric.credits_tile[tile] == 0 && u_fabric.cycle >= u_fabric.last_arrival[tile] + 8
+               && u_fabric.cycle >= released + RELEASE_GAP && u_fabric.released_tag < 0;
+      if (silent)
+        found = u_fabric.find_pair(tile, u_fabric.cycle - FRESH_CYCLES, kind != TRIAL_REFERENCE,
+                                   kind == TRIAL_TRAILING, load_tag, store_tag, second_tag, shared, second_bytes)
+                && u_fabric.extra_store(tile) < 0;
+      if (found) begin
+        wrong_byte            = u_fabric.pick_byte(shared);
+        second_byte           = u_fabric.pick_byte(second_bytes);
+        u_fabric.credit_grant = 0;
+      end else if (u_fabric.cycle >= released + RELEASE_GAP && u_fabric.rsp_free[tile] == 2) begin
+        answer = u_fabric.extra_store(tile);
+        if (answer < 0 && silent && u_fabric.credit_due[tile].size() > 0) begin
+          if (u_fabric.credit_grant == 0)
+            u_fabric.credit_grant = 3;
+        end else if (answer < 0 && u_fabric.cycle >= u_fabric.last_arrival[tile] + 16) begin
+          answer = u_fabric.stale_load(tile, u_fabric.cycle - STALE_CYCLES);
+          if (answer >= 0)
+            old_loads++;
+        end
+        if (answer >= 0) begin
+          u_fabric.released_tag = answer;
+          released              = u_fabric.cycle;
+        end
+      end
+    end
+  endtask
+
+  task automatic same_chunk_trial(input int tile, input int kind, input bit spared);
+    int          home;
+    int          store_tag;
+    int          load_tag;
+    int          second_tag;
+    int          wrong_byte;
+    int          second_byte;
+    int          lead;
+    int          expected;
+    int          old_loads;
+    bit          found;
+    bit          placed;
+    bit          disturbed;
+    bit          timed;
+    bit          error_trial;
+    longint      data_cycle;
+    longint      ack_cycle;
+    longint      edge_cycle;
+    longint      finish;
+    logic [31:0] opening [16];
+    logic [31:0] closing [16];
+    int          stalls;
+    int          unverif;
+    int          byte_index;
+    int          answer_tag [$];
+    longint      answer_cycle [$];
+    int          answer_byte [$];
+
+    home        = int'(run_hot[tile][2:0]);
+    error_trial = kind == TRIAL_REFERENCE || kind == TRIAL_WRONG || kind == TRIAL_TRAILING;
+    lead        = trial_lead(kind);
+    found       = 0;
+
+    // old requests answered as usual, then new ones held at a quiet home
+    u_fabric.directed_tile = -1;
+    u_fabric.released_tag  = -1;
+    wait_cycles(60);
+    u_fabric.directed_tile = tile;
+    u_fabric.credit_grant  = 0;
+    wait_quiet(tile);
+    read_home(home, opening);
+
+    for (int tries = 0; tries < TRIAL_TRIES && !found; tries++) begin
+      old_loads = 0;
+      find_trial(tile, kind, store_tag, load_tag, second_tag, wrong_byte, second_byte, found, old_loads);
+      if (!found)
+        break;
+      data_cycle = u_fabric.cycle + 2;
+      ack_cycle  = data_cycle + CHECK_DELAY - lead;
+      timed      = error_trial && !status[home];
+
+      // Answers in order. The store goes first so that the load reads its
+      // bytes, except in the trailing trial, whose loads take both response
+      // credits and read the bytes before it.
+      case (kind)
+        TRIAL_REFERENCE: begin
+          answer_tag   = '{load_tag};
+          answer_cycle = '{data_cycle};
+          answer_byte  = '{wrong_byte};
+        end
+        TRIAL_TRAILING: begin
+          answer_tag   = '{load_tag, second_tag, store_tag};
+          answer_cycle = '{data_cycle, data_cycle + 1, ack_cycle};
+          answer_byte  = '{-1, second_byte, -1};
+        end
+        default: begin
+          answer_tag   = '{store_tag, load_tag};
+          answer_cycle = '{ack_cycle, data_cycle};
+          answer_byte  = '{-1, (kind == TRIAL_WRONG) ? wrong_byte : -1};
+        end
+      endcase
+      placed = 1;
+      foreach (answer_tag[a]) begin
+        while (placed && u_fabric.rsp_free[tile] == 0 && u_fabric.cycle < answer_cycle[a] - 2)
+          wait_cycles(1);
+        placed = placed && u_fabric.perform_tagged(tile, answer_tag[a], answer_cycle[a], answer_byte[a]);
+      end
+      if (!placed) begin
+        fail($sformatf("%s trial at home %0d: answers could not be placed at cycle %0d", trial_name(kind), home,
+                       data_cycle));
+        break;
+      end
+
+      // The tile stays silent unless a credit went back to it.
+      disturbed  = 0;
+      edge_cycle = -1;
+      finish     = ack_cycle + QUIET_CYCLES + 40;
+      while (u_fabric.cycle < finish && (edge_cycle < 0 || u_fabric.cycle < ack_cycle + 8)) begin
+        wait_cycles(1);
+        if (u_fabric.cycle <= ack_cycle + 4 && u_fabric.last_arrival[tile] >= data_cycle)
+          disturbed = 1;
+        if (timed && edge_cycle < 0 && status[home])
+          edge_cycle = u_fabric.cycle;
+      end
+      wait_quiet(tile);
+      read_home(home, closing);
+      stalls  = int'(closing[REG_STALLS] - opening[REG_STALLS]);
+      unverif = int'(closing[REG_UNVERIF] - opening[REG_UNVERIF]);
+      opening = closing;
+      $display("BENCH %s trial at home %0d: data at cycle %0d, acknowledge at %0d, %0d stall cycles%s%s", trial_name(kind),
+               home, data_cycle, ack_cycle, stalls, (edge_cycle >= 0) ? $sformatf(", error flag at %0d", edge_cycle) : "",
+               disturbed ? ", disturbed by a request of the tile" : "");
+
+      // outcome
+      if (unverif != old_loads)
+        fail($sformatf("%s trial at home %0d: %0d checks counted unverifiable, %0d old loads answered", trial_name(kind),
+                       home, unverif, old_loads));
+      if (closing[REG_CHECKS] != 32'(u_fabric.expect_checks[home])
+          || closing[REG_ERRORS] != 32'(u_fabric.expect_errors[home])
+          || closing[REG_COMMITS] != 32'(u_fabric.expect_commits[home]))
+        fail($sformatf("%s trial at home %0d: CHECKS %0d ERRORS %0d COMMITS %0d, expected %0d, %0d and %0d",
+                       trial_name(kind), home, closing[REG_CHECKS], closing[REG_ERRORS], closing[REG_COMMITS],
+                       u_fabric.expect_checks[home], u_fabric.expect_errors[home], u_fabric.expect_commits[home]));
+
+      // The first error of the home shows the row that the check compared.
+      byte_index = int'(closing[REG_ERR0][11:8]);
+      if (timed && ({closing[REG_ERR0][31], closing[REG_ERR0][26:12]} != {1'b1, u_fabric.first_fixed[home][26:12]}
+                    || closing[REG_ERR0][7:0] != u_fabric.first_loaded[home][byte_index]
+                    || closing[REG_ERR1][31:24] != u_fabric.first_last[home][byte_index]
+                    || (u_fabric.first_prev_known[home][byte_index]
+                        && closing[REG_ERR1][15:8] != u_fabric.first_prev[home][byte_index])))
+        fail($sformatf("%s trial at home %0d: ERR0 %08h ERR1 %08h, expected %08h with last value %02h", trial_name(kind),
+                       home, closing[REG_ERR0], closing[REG_ERR1], u_fabric.first_fixed[home],
+                       u_fabric.first_last[home][byte_index]));
+      if (timed && edge_cycle < 0)
+        fail($sformatf("%s trial at home %0d: no error flag", trial_name(kind), home));
+      if (kind != TRIAL_REFERENCE) begin
+        same_chunk_stalls += stalls;
+        same_chunk_trials++;
+      end
+
+      // stall cycles and the cycle of the check
+      if (forwarding != 0 && stalls != 0)
+        fail($sformatf("%s trial at home %0d: %0d stall cycles with forwarding", trial_name(kind), home, stalls));
+      if (disturbed) begin
+        disturbed_trials++;
+        found = timed;
+        continue;
+      end
+      if (stalls != trial_stalls(kind))
+        fail($sformatf("%s trial at home %0d: %0d stall cycles, expected %0d", trial_name(kind), home, stalls,
+                       trial_stalls(kind)));
+      if (edge_cycle >= 0) begin
+        if (kind == TRIAL_REFERENCE) begin
+          reference_latency = int'(edge_cycle - data_cycle);
+          if (reference_latency <= CHECK_DELAY || reference_latency > 100)
+            fail($sformatf("error flag %0d cycles after the load data", reference_latency));
+        end else begin
+          expected = reference_latency + trial_stalls(kind) + ((kind == TRIAL_TRAILING) ? 1 : 0);
+          if (reference_latency < 0)
+            fail("no reference for the cycle of a check");
+          else if (edge_cycle - data_cycle != longint'(expected))
+            fail($sformatf("%s trial at home %0d: error flag %0d cycles after the load data, expected %0d",
+                           trial_name(kind), home, edge_cycle - data_cycle, expected));
+        end
+        timed_trials[kind]++;
+      end
+    end
+    if (!found && !spared)
+      fail($sformatf("%s trial at home %0d: no fitting requests", trial_name(kind), home));
+    u_fabric.directed_tile = -1;
+    u_fabric.released_tag  = -1;
+  endtask
+
+  // ==========================================================================
+  // Test: same chunk
+  // Tile t on a hot line homed at tile t + 1. A reference check with one
+  // wrong byte, then trials at home 0: a wrong byte right behind the commit,
+  // a correct check right behind it, the same at the largest skew D, a
+  // second wrong byte and a correct check two cycles behind. Then at home 2
+  // a correct check right behind the commit followed by a wrong check of the
+  // other bank, whose error flag shows when the correct one left stage 0.
+  // A timed trial that was disturbed or found no fitting requests moves to a
+  // spare tile and home.
+  // Covers: spec Section 9 (forwarding change); R6 (a check right behind a
+  // commit to its row).
+  // ==========================================================================
+
+  task automatic test_same_chunk();
+    int plan_tile [$];
+    int plan_kind [$];
+    bit plan_spare [$];
+
+    fabric_fast();
+    set_irq_enable(1);
+    run_base = random_base();
+    for (int t = 0; t < TILES; t++)
+      run_hot[t] = 11'(8 * u_fabric.random(32) + (t + 1) % TILES);
+    program_run(2);
+    wait_image(3000);
+    wait_cycles(100);
+
+    same_chunk_stalls = 0;
+    same_chunk_trials = 0;
+    disturbed_trials  = 0;
+    reference_latency = -1;
+    timed_trials      = '{0, 0, 0, 0, 0, 0};
+
+    // Spare steps run only while their kind has no timed trial. Each home
+    // takes the timed trial of one kind at most.
+    plan_tile  = '{0, 6, 7, 2, 7, 7, 7, 7, 1, 3, 4, 5};
+    plan_kind  = '{TRIAL_REFERENCE, TRIAL_REFERENCE, TRIAL_WRONG, TRIAL_WRONG, TRIAL_CORRECT, TRIAL_SKEW,
+                   TRIAL_WRONG, TRIAL_GAP, TRIAL_TRAILING, TRIAL_TRAILING, TRIAL_TRAILING, TRIAL_TRAILING};
+    plan_spare = '{0, 1, 0, 1, 0, 0, 0, 0, 0, 1, 1, 1};
+    for (int step = 0; step < plan_tile.size(); step++)
+      if (!plan_spare[step] || timed_trials[plan_kind[step]] == 0)
+        same_chunk_trial(plan_tile[step], plan_kind[step], step + 1 < plan_tile.size() && plan_spare[step + 1]);
+    if (timed_trials[TRIAL_REFERENCE] == 0 || timed_trials[TRIAL_WRONG] == 0 || timed_trials[TRIAL_TRAILING] == 0)
+      fail("no reference, wrong-byte or trailing trial was timed");
+
+    stop_and_idle();
+    $display("BENCH same chunk: %0d trials (%0d disturbed by a request of the tile), %0d stall cycles, error flag %0d cycles after the load data",
+             same_chunk_trials, disturbed_trials, same_chunk_stalls, reference_latency);
+  endtask
+
+  // ==========================================================================
   // Test: hot line
-  // Every tile on one line. Acknowledges come late and loads are answered
-  // exactly D cycles before the acknowledge that they read, so a commit and a
-  // load issue of the line meet in one cycle at a tile. Then one chunk's
-  // stores are held until its row goes stale, one byte's until its versions
-  // are some 200 commits old, and loads are held past 64 commits.
+  // The same-chunk trials first. Then every tile on one line. Acknowledges
+  // come late and loads are answered exactly D cycles before the acknowledge
+  // that they read, so a commit and a load issue of the line meet in one
+  // cycle at a tile. Then one chunk's stores are held until its row goes
+  // stale, one byte's until its versions are some 200 commits old, and loads
+  // are held past 64 commits.
+  // The figure same_chunk_stalls counts the stall cycles of the trials. Each
+  // trial has one commit at a home with nothing else to do, so only rule 1
+  // can hold a record there. In the hot traffic that follows, STALLS also
+  // counts rule 2, which the ports can not tell apart.
   // Covers: R1, R2 (stale row, aged bytes), R3, R6 (stalls non-zero).
   // ==========================================================================
 
   task automatic test_hot_line();
+    test_same_chunk();
+    $display("FIGURE same_chunk_stalls %0d", same_chunk_stalls);
+    if (test_name == "same_chunk")
+      return;
+
+    watchdog = u_fabric.cycle + 30000;
     fabric_fast();
     u_fabric.ack_long_percent = 50;
     u_fabric.ack_long_min     = ACK_LATE;
@@ -1352,6 +1711,7 @@ module cta_cluster_tb;
     pattern       = 0;
     watchdog      = 30000;
     error_limit   = 8;
+    forwarding    = 0;
     align         = 0;
     seed          = 1;
     for (int t = 0; t < TILES; t++)
@@ -1360,6 +1720,7 @@ module cta_cluster_tb;
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", error_limit));
+    void'($value$plusargs("forwarding=%d", forwarding));
 
     // Runs alternate the phase of the AXI clock against the reset release.
     case (test_name)
@@ -1384,7 +1745,8 @@ module cta_cluster_tb;
 
     case (test_name)
       "workload":    test_workload();
-      "hot_line":    test_hot_line();
+      "hot_line",
+      "same_chunk":  test_hot_line();
       "hot_home":    test_hot_home();
       "faults":      test_faults();
       "core_reset":  test_core_reset();

@@ -95,6 +95,13 @@ module cta_tb_fabric
   bit          irq_enable;
   bit          value_faults;
 
+  // one tile's requests, answered by the test
+  int          directed_tile;
+  int          released_tag;
+  int          credit_grant;
+  longint      forced_time;
+  int          forced_byte;
+
   // ==========================================================================
   // Bench state
   // ==========================================================================
@@ -232,6 +239,8 @@ module cta_tb_fabric
   int          last_load_entry [TILES];
   logic [143:0] last_load_flit [TILES];
   int          last_ack_line [TILES];
+  longint      last_arrival [TILES];
+  longint      last_delivery [TILES];
   int          armed_line [TILES];
   int          armed_tile_count;
 
@@ -380,6 +389,11 @@ module cta_tb_fabric
     event_percent     = 2;
     long_exact        = 1;
     value_faults      = 0;
+    directed_tile     = -1;
+    released_tag      = -1;
+    credit_grant      = 0;
+    forced_time       = -1;
+    forced_byte       = -1;
     fault_gap         = 40;
     for (int t = 0; t < TILES; t++) begin
       hot[t] = '0;
@@ -441,6 +455,8 @@ module cta_tb_fabric
       last_load_time[t]   = -10;
       last_load_entry[t]  = 0;
       last_ack_line[t]    = -1;
+      last_arrival[t]     = -1000;
+      last_delivery[t]    = -1000;
       armed_line[t]       = -1;
       for (int k = 0; k < 4; k++) begin
         store_count[t][k]  = 0;
@@ -885,6 +901,8 @@ module cta_tb_fabric
       armed_line[tile] = request.line;
     end
 
+    last_arrival[tile] = cycle;
+
     entry_busy[tile][key]    = 1;
     entry_queued[tile][key]  = 1;
     entry_touched[tile][key] = cycle;
@@ -977,8 +995,11 @@ module cta_tb_fabric
 
   function automatic bit perform_store(input int tile, input request_t request);
     longint ack_time;
-    ack_time = find_slot(tile, ack_earliest(request.line));
-    if (ack_time < 0)
+    if (forced_time >= 0)
+      ack_time = (forced_time > line_last_ack[request.line]) ? find_slot(tile, forced_time) : -1;
+    else
+      ack_time = find_slot(tile, ack_earliest(request.line));
+    if (ack_time < 0 || (forced_time >= 0 && ack_time != forced_time))
       return 0;
 
     // acknowledged, but the memory keeps its old bytes
@@ -1150,8 +1171,13 @@ module cta_tb_fabric
     if (data_time < target)
       data_time = target;
     hold = hold || hold_each;
+    if (forced_time >= 0) begin
+      if (forced_time < target)
+        return 0;
+      data_time = forced_time;
+    end
     data_time = find_slot(tile, data_time);
-    if (data_time < 0)
+    if (data_time < 0 || (forced_time >= 0 && data_time != forced_time))
       return 0;
     if (!hold && data_time - request.arrival > 40)
       possible_long++;
@@ -1283,6 +1309,26 @@ module cta_tb_fabric
       end
     end
 
+    // one byte that matches no entry of the home, as the test asks
+    if (forced_byte >= 0 && !victim) begin
+      index = 16 * request.chunk + forced_byte;
+      value = data[8 * forced_byte +: 8] ^ 8'h5a;
+      while (value == memory[request.line][index] || value == view_last[request.line][index]
+             || value == view_prev[request.line][index])
+        value = value + 8'h17;
+      data[8 * forced_byte +: 8] = value;
+      victim                     = 1;
+      expect_first(home, tile, request, forced_byte, value, 0);
+
+      // A store acknowledged after the data is committed ahead of the check.
+      if (byte_ack[request.line][index] > cycle && first_fixed[home][26:12] == {3'(tile), 2'(request.thread),
+          3'(request.entry), 5'(request.line >> 3), 2'(request.chunk)}) begin
+        first_last[home][forced_byte]       = memory[request.line][index];
+        first_prev[home][forced_byte]       = view_last[request.line][index];
+        first_prev_known[home][forced_byte] = view_written[request.line][index];
+      end
+    end
+
     s = place(tile, data_time, KIND_DATA, key, response(RSP_DATA, request.tag, status_budget > 0 && chance(status_percent), data));
     if (slot_status[tile][s])
       status_budget--;
@@ -1302,7 +1348,7 @@ module cta_tb_fabric
     if (victim) begin
       expect_errors[home]++;
       faults_done++;
-      if (!value_faults)
+      if (!value_faults && forced_byte < 0)
         $display("BENCH fault %0d: load of tile %0d tag %0d, line %0d chunk %0d, answered at cycle %0d", fault_kind,
                  tile, request.tag, request.line, request.chunk, data_time);
     end
@@ -1318,6 +1364,8 @@ module cta_tb_fabric
       request = waiting[tile][i];
       if (cycle < request.ready || fenced(request) || starved(request) || rsp_free[tile] <= 0)
         continue;
+      if (tile == directed_tile && !request.image && request.tag != released_tag)
+        continue;
       if (fault_state == STATE_ARMED && fault_kind == FAULT_REORDER && !request.load)
         if (perform_reorder(tile, i))
           return;
@@ -1326,9 +1374,126 @@ module cta_tb_fabric
         entry_queued[tile][8 * request.thread + request.entry] = 0;
         credit_due[tile].push_back(cycle + credit_delay);
         waiting[tile].delete(i);
+        if (tile == directed_tile)
+          released_tag = -1;
         return;
       end
     end
+  endfunction
+
+  // ==========================================================================
+  // Requests performed by the test
+  // ==========================================================================
+
+  function automatic int find_waiting(input int tile, input int tag);
+    foreach (waiting[tile][i])
+      if (waiting[tile][i].tag == tag)
+        return i;
+    return -1;
+  endfunction
+
+  // Bytes of a load whose last store was acknowledged before the load's
+  // issue record surely reached the home. Any other value of such a byte is
+  // an error, where a byte stored again after the issue would be
+  // unverifiable.
+  function automatic logic [15:0] settled_bytes(input request_t request);
+    logic [15:0] mask;
+    for (int k = 0; k < 16; k++)
+      mask[k] = request.mask[k] && byte_ack[request.line][16 * request.chunk + k] <= request.arrival - MARGIN;
+    return mask;
+  endfunction
+
+  // A load of the tile that arrived from the cycle fresh on, with a waiting
+  // store of its chunk that shares a settled byte with it when need_store is
+  // set, and a second such load of the other bank with a settled byte when
+  // need_second is set. Shared gives the settled bytes of the load that the
+  // store writes, and second_bytes those of the second load.
+  function automatic bit find_pair(input int tile, input longint fresh, input bit need_store, input bit need_second,
+                                   output int load_tag, output int store_tag, output int second_tag,
+                                   output logic [15:0] shared, output logic [15:0] second_bytes);
+    request_t    load;
+    request_t    other;
+    logic [15:0] settled;
+    foreach (waiting[tile][i]) begin
+      load = waiting[tile][i];
+      if (!load.load || load.image || load.arrival < fresh)
+        continue;
+      settled      = settled_bytes(load);
+      load_tag     = load.tag;
+      store_tag    = -1;
+      second_tag   = -1;
+      shared       = settled;
+      second_bytes = '0;
+      foreach (waiting[tile][j]) begin
+        other = waiting[tile][j];
+        if (other.image)
+          continue;
+        if (!other.load && store_tag < 0 && other.chunk == load.chunk && (other.mask & settled) != '0) begin
+          store_tag = other.tag;
+          shared    = other.mask & settled;
+        end
+        if (other.load && other.arrival >= fresh && other.chunk % 2 != load.chunk % 2 && settled_bytes(other) != '0) begin
+          second_tag   = other.tag;
+          second_bytes = settled_bytes(other);
+        end
+      end
+      if (shared != '0 && (!need_store || store_tag >= 0) && (!need_second || second_tag >= 0))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // the newest waiting store of the tile while more than two are waiting
+  function automatic int extra_store(input int tile);
+    int count;
+    int tag;
+    count = 0;
+    tag   = -1;
+    foreach (waiting[tile][i])
+      if (!waiting[tile][i].load && !waiting[tile][i].image) begin
+        count++;
+        tag = waiting[tile][i].tag;
+      end
+    return (count > 2) ? tag : -1;
+  endfunction
+
+  // the oldest waiting load of the tile that arrived before the given cycle
+  function automatic int stale_load(input int tile, input longint older_than);
+    foreach (waiting[tile][i])
+      if (waiting[tile][i].load && !waiting[tile][i].image && waiting[tile][i].arrival < older_than)
+        return waiting[tile][i].tag;
+    return -1;
+  endfunction
+
+  function automatic int pick_byte(input logic [15:0] mask);
+    int candidates [$];
+    for (int k = 0; k < 16; k++)
+      if (mask[k])
+        candidates.push_back(k);
+    return (candidates.size() == 0) ? 0 : candidates[random(candidates.size())];
+  endfunction
+
+  // Answers a waiting request now, at the given cycle (or the usual time when
+  // negative), with one wrong byte of a load when wrong_byte is not negative.
+  function automatic bit perform_tagged(input int tile, input int tag, input longint when, input int wrong_byte);
+    request_t request;
+    int       i;
+    bit       done;
+    i = find_waiting(tile, tag);
+    if (i < 0 || rsp_free[tile] <= 0)
+      return 0;
+    request     = waiting[tile][i];
+    forced_time = when;
+    forced_byte = request.load ? wrong_byte : -1;
+    done        = request.load ? perform_load(tile, request) : perform_store(tile, request);
+    forced_time = -1;
+    forced_byte = -1;
+    if (done) begin
+      entry_queued[tile][8 * request.thread + request.entry] = 0;
+      credit_due[tile].push_back(cycle + credit_delay);
+      waiting[tile].delete(i);
+    end
+    return done;
   endfunction
 
   // ==========================================================================
@@ -1455,6 +1620,7 @@ module cta_tb_fabric
     end
     valid               = 1;
     flit                = slot_flit[tile][s];
+    last_delivery[tile] = cycle;
     slot_valid[tile][s] = 0;
     scheduled[tile]--;
     rsp_inside[tile]++;
@@ -1695,10 +1861,13 @@ module cta_tb_fabric
             initial_owed[t]--;
             credit_out[t] = 1;
             credits_tile[t]++;
-          end else if (credit_due[t].size() > 0 && credit_due[t][0] <= cycle && cycle >= credit_hold_until) begin
+          end else if (credit_due[t].size() > 0 && credit_due[t][0] <= cycle && cycle >= credit_hold_until
+                       && (t != directed_tile || credit_grant > 0)) begin
             void'(credit_due[t].pop_front());
             credit_out[t] = 1;
             credits_tile[t]++;
+            if (t == directed_tile)
+              credit_grant--;
           end
         end
       end
