@@ -144,6 +144,29 @@ cluster-routed-timing: $(ROUTED_TIMING_ODB)
 	done
 	@head -q -n 1 $(ROUTED_TIMING_REPORTS)/routed_timing_{func,shift}_{slow,fast}.txt
 
+# The same, one session a mode and corner, on the tree's database with the
+# placement's wire estimate. The tree's own stage loads both corners, where a
+# generated clock's latency mixes them (clk_axi up to its divider at the
+# fast corner's delays), so this is the figure that sign-off will compare.
+PLACED_TIMING_ODB ?= $(CLUSTER_RESULTS)/4_cts.odb
+
+.PHONY: cluster-cts-timing
+
+cluster-cts-timing:
+	@test -f $(PLACED_TIMING_ODB) || { echo "no database $(PLACED_TIMING_ODB): run make cluster-cts"; exit 1; }
+	@for mode in func shift; do \
+	  for corner in slow fast; do \
+	    report=$(ROUTED_TIMING_REPORTS)/placed_timing_$${mode}_$${corner}.txt; \
+	    rm -f $$report; \
+	    $(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/routed_timing.tcl \
+	      RUN_LOG_NAME_STEM=placed_timing_$${mode}_$${corner} TIMING_PARASITICS=placement \
+	      ROUTED_ODB=$(abspath $(PLACED_TIMING_ODB)) SIGNOFF_MODE=$$mode TIMING_CORNER=$$corner > /dev/null \
+	      || { echo "placed timing $$mode $$corner failed"; exit 1; }; \
+	    test -s $$report || { echo "placed timing $$mode $$corner wrote no report"; exit 1; }; \
+	  done; \
+	done
+	@head -q -n 1 $(ROUTED_TIMING_REPORTS)/placed_timing_{func,shift}_{slow,fast}.txt
+
 # ------------------------------------------------------------------------------
 # Power sources
 # ------------------------------------------------------------------------------
@@ -160,3 +183,93 @@ POWER_SOURCES_TOML := signoff/cta_cluster.sources.toml
 cluster-power-sources: $(POWER_SOURCES_ODB)
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cta_cluster/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
 	  POWER_SOURCES_ODB=$(abspath $<) POWER_SOURCES_TOML=$(abspath $(POWER_SOURCES_TOML))
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Views for chip integration, written into build/handoff from the routed
+# cluster and the tile's views. The ECO build points the three sources at its
+# own databases. The cluster's database and GDS are taken as they stand and
+# never rebuilt here, and the tile's views come from their own target.
+HANDOFF_CLUSTER_ODB   ?= $(CLUSTER_RESULTS)/6_final.odb
+HANDOFF_CLUSTER_GDS   ?= $(CLUSTER_RESULTS)/6_final.gds
+HANDOFF_TILE_VIEW_DIR ?= $(TILE_VIEW_DIR)
+HANDOFF_DIR           ?= build/handoff
+HANDOFF_LOGS          := $(HANDOFF_DIR)/logs
+
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift
+
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cta_cluster_$(corner).lib)
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cta_cluster_$(corner).spef)
+HANDOFF_SDC  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/cta_cluster_$(mode).sdc)
+HANDOFF_TILE_COPIES := $(addprefix $(HANDOFF_DIR)/,cta_tile.lef cta_tile_ss.lib cta_tile_tt.lib cta_tile_ff.lib)
+HANDOFF_TILE_TABLES := $(addprefix $(HANDOFF_DIR)/,cta_tile_pins.txt cta_tile_budgets.txt)
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,cta_cluster.gds cta_cluster.lef cta_cluster.v) \
+  $(HANDOFF_LIBS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_TILE_COPIES) $(HANDOFF_TILE_TABLES)
+
+HANDOFF_RUN = $(CLUSTER_ORFS) \
+  TILE_VIEW_DIR=$(abspath $(HANDOFF_TILE_VIEW_DIR)) \
+  LOG_DIR=$(abspath $(HANDOFF_LOGS)) \
+  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+  HANDOFF_CLUSTER_ODB=$(abspath $(HANDOFF_CLUSTER_ODB)) \
+  HANDOFF_CLUSTER_GDS=$(abspath $(HANDOFF_CLUSTER_GDS)) \
+  HANDOFF_TILE_VIEW_DIR=$(abspath $(HANDOFF_TILE_VIEW_DIR)) \
+  HANDOFF_TILE_SDC=$(CURDIR)/constraints/cta_tile.sdc \
+  run RUN_SCRIPT=$(CURDIR)/flow/cta_cluster/handoff.tcl
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+
+# Cluster database and GDS, hashed but never rebuilt
+$(HANDOFF_LOGS)/stamp: FORCE
+	@test -s $(HANDOFF_CLUSTER_ODB) || { echo "hand-off: cluster database $(HANDOFF_CLUSTER_ODB) is missing"; exit 1; }
+	$(call update_stamp,$(HANDOFF_CLUSTER_ODB) $(wildcard $(HANDOFF_CLUSTER_GDS)) constraints/cta_cluster.sdc flow/cta_cluster/config.mk flow/cta_cluster/handoff.tcl,$(abspath $(HANDOFF_CLUSTER_GDS)))
+
+# Abstract, netlist and layout
+$(HANDOFF_DIR)/cta_cluster.lef: $(HANDOFF_LOGS)/stamp
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=lef HANDOFF_STEP=lef
+
+$(HANDOFF_DIR)/cta_cluster.v: $(HANDOFF_LOGS)/stamp
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=netlist HANDOFF_STEP=netlist
+
+$(HANDOFF_DIR)/cta_cluster.gds: $(HANDOFF_LOGS)/stamp
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=gds HANDOFF_STEP=gds
+
+# Timing models and parasitics, one corner a session
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/cta_cluster_%.lib: $(HANDOFF_LOGS)/stamp $(HANDOFF_TILE_VIEW_DIR)/cta_tile_%.lib
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=liberty_$* HANDOFF_STEP=liberty HANDOFF_CORNER=$*
+
+$(HANDOFF_SPEF): $(HANDOFF_DIR)/cta_cluster_%.spef: $(HANDOFF_LOGS)/stamp
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=spef_$* HANDOFF_STEP=spef HANDOFF_CORNER=$*
+
+# Constraints of each mode, timed at the slow corner
+$(HANDOFF_SDC): $(HANDOFF_DIR)/cta_cluster_%.sdc: $(HANDOFF_LOGS)/stamp $(HANDOFF_TILE_VIEW_DIR)/cta_tile_ss.lib
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=sdc_$* HANDOFF_STEP=sdc HANDOFF_MODE=$*
+
+# Tile abstract and timing as the tile's view target wrote them
+$(HANDOFF_TILE_COPIES): $(HANDOFF_DIR)/%: $(HANDOFF_TILE_VIEW_DIR)/%
+	@mkdir -p $(@D)
+	@test -s $< || { echo "hand-off: tile view $< is empty"; exit 1; }
+	cp $< $@
+
+# Tile pin order from its abstract and port budgets from its constraints
+$(HANDOFF_TILE_TABLES) &: $(HANDOFF_TILE_VIEW_DIR)/cta_tile.lef constraints/cta_tile.sdc flow/cta_cluster/handoff.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=tile HANDOFF_STEP=tile
+
+# Checksums, sources and commit, "-dirty" when the checkout has changes
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS)
+	commit=$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty); \
+	{ echo "# taygete-cta hand-off views"; \
+	  echo "# commit          $$commit"; \
+	  echo "# cluster odb     $(abspath $(HANDOFF_CLUSTER_ODB))"; \
+	  echo "# odb sha256      $$(sha256sum < $(HANDOFF_CLUSTER_ODB) | cut -d ' ' -f 1)"; \
+	  echo "# cluster gds     $(abspath $(HANDOFF_CLUSTER_GDS))"; \
+	  echo "# tile views      $(abspath $(HANDOFF_TILE_VIEW_DIR))"; \
+	  echo "# cluster Liberty func mode, extracted parasitics"; \
+	  echo; \
+	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@

@@ -331,6 +331,49 @@ foreach inst [$block getInsts] {
   puts "gate [$inst getName]: [expr {[llength [$output getITerms]] - 1}] loads moved behind a BUFx12"
 }
 
+# After the merge the gate's buffer drives every clk_axi branch directly,
+# some of them 350 um away in the crossbar strip (cl-r10: 493 ps of slew at
+# a gate's clock pin). A branch more than 40 um away is fed by a string of
+# BUFx12, north along the west strip and then east, one every 100 um and the
+# last at the branch's pin.
+set root_x [ord::dbu_to_microns [lindex [$axi_root getLocation] 0]]
+set root_y [ord::dbu_to_microns [lindex [$axi_root getLocation] 1]]
+set feeds {}
+foreach iterm [$axi_root_net getITerms] {
+  if {[$iterm getInst] eq $axi_root || ![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set pin_x [ord::dbu_to_microns $pin_x]
+  set pin_y [ord::dbu_to_microns $pin_y]
+  set rise [expr {abs($pin_y - $root_y)}]
+  set length [expr {$rise + abs($pin_x - $root_x)}]
+  if {$length > 40.0} {
+    lappend feeds [list $iterm $pin_x $pin_y $rise $length]
+  }
+}
+set index 0
+foreach feed $feeds {
+  lassign $feed iterm pin_x pin_y rise length
+  set stages [expr {int(ceil($length / 100.0))}]
+  $iterm disconnect
+  set net $axi_root_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * $stage / $stages}]
+    if {$along <= $rise} {
+      set x $root_x
+      set y [expr {$root_y + ($pin_y > $root_y ? $along : -$along)}]
+    } else {
+      set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($along - $rise)}]
+      set y $pin_y
+    }
+    set net [clock_buffer clk_axi_feed_${index}_$stage $net $x $y]
+  }
+  $iterm connect $net
+  puts [format "clk_axi feed %d: %s at %.0f um, %d buffers" $index \
+    [[$iterm getInst] getName] $length $stages]
+  incr index
+}
+detailed_placement
+
 # The builder balanced the clk_axi branches against the copy of the gate,
 # so after the merge each branch below the gate's buffer is delayed to the
 # latest branch's mean.

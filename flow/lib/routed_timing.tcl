@@ -5,7 +5,12 @@
 
 set mode   $::env(SIGNOFF_MODE)
 set corner $::env(TIMING_CORNER)
-set name   routed_timing_${mode}_${corner}
+
+# A database before routing is timed on the placement's wire estimate, with
+# the clock wires at M5's resistance as in the tree's stage.
+set estimated [expr {[info exists ::env(TIMING_PARASITICS)] && $::env(TIMING_PARASITICS) eq "placement"}]
+set stem   [expr {$estimated ? "placed_timing" : "routed_timing"}]
+set name   ${stem}_${mode}_${corner}
 set report $::env(REPORTS_DIR)/$name.txt
 
 # ------------------------------------------------------------------------------
@@ -28,17 +33,27 @@ read_db $::env(ROUTED_ODB)
 
 # A database without routing would extract nothing and be timed on pin loads
 # alone.
-set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
-if {[$clock_net getWire] eq "NULL"} {
-  error "$::env(ROUTED_ODB) has no routed clk net"
+proc annotate {} {
+  if {$::estimated} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  } else {
+    read_spef $::spef
+  }
 }
 
 set spef $::env(RESULTS_DIR)/$name.spef
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+if {!$estimated} {
+  set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+  if {[$clock_net getWire] eq "NULL"} {
+    error "$::env(ROUTED_ODB) has no routed clk net"
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+annotate
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -62,8 +77,8 @@ set_propagated_clock [all_clocks]
 
 # The port loads came after the first annotation, so the parasitics are read
 # again to time them.
-read_spef $spef
-file delete $spef
+annotate
+file delete -force $spef
 
 # ------------------------------------------------------------------------------
 # Slack
@@ -95,7 +110,7 @@ set channel [open $report w]
 puts $channel $summary
 puts $channel ""
 puts $channel "database    $::env(ROUTED_ODB)"
-puts $channel "parasitics  $::env(RCX_RULES)"
+puts $channel "parasitics  [expr {$estimated ? "placement estimate" : $::env(RCX_RULES)}]"
 puts $channel "libraries   [join $libs "\n            "]"
 puts $channel ""
 puts $channel $paths
