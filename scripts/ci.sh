@@ -30,15 +30,26 @@ step() {
 }
 
 # ------------------------------------------------------------------------------
-# Function lane: lock, design description, bench, coverage and mutants at both levels
+# Function lanes: lock, design description, bench and coverage at both levels,
+# the home cases, and the mutant draws, which take longest, in lanes of their own
 # ------------------------------------------------------------------------------
 
-function_lane() {
-  step function cluster_function signoff run signoff/cta_cluster.toml -j 6 \
-    --only lock,design,bench,coverage,mutants --out "$out/cluster_function"
-  step function tile_function signoff run signoff/cta_tile.toml -j 6 \
-    --only lock,design,bench,coverage,mutants --out "$out/tile_function"
-  step function home_cases make --no-print-directory test-home
+cluster_lane() {
+  step cluster cluster_function signoff run signoff/cta_cluster.toml -j 3 \
+    --only lock,design,bench,coverage --out "$out/cluster_function"
+  step cluster tile_mutants signoff run signoff/cta_tile.toml -j 3 \
+    --only mutants --out "$out/tile_mutants"
+}
+
+tile_lane() {
+  step tile tile_function signoff run signoff/cta_tile.toml -j 3 \
+    --only lock,design,bench,coverage --out "$out/tile_function"
+  step tile home_cases make --no-print-directory test-home
+}
+
+mutant_lane() {
+  step mutants cluster_mutants signoff run signoff/cta_cluster.toml -j 6 \
+    --only mutants --out "$out/cluster_mutants"
 }
 
 # ------------------------------------------------------------------------------
@@ -58,21 +69,23 @@ flow_lane() {
     --early build/cta_cluster/results/asap7/cta_cluster/base/1_2_yosys.v --out "$out/cluster_early"
 }
 
-function_lane &
-function_pid=$!
-flow_lane &
-flow_pid=$!
-wait $function_pid
-wait $flow_pid
+pids=""
+for lane in cluster_lane tile_lane mutant_lane flow_lane; do
+  $lane &
+  pids="$pids $!"
+done
+for pid in $pids; do
+  wait "$pid"
+done
 
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
-cat "$out/function.summary" "$out/flow.summary"
+cat "$out"/{cluster,tile,mutants,flow}.summary
 passed=$(cat "$out"/*.summary | grep -c '^PASS')
 failed=$(cat "$out"/*.summary | grep -c '^FAIL')
-expected=11
+expected=13
 if [ $((passed + failed)) -ne $expected ]; then
   echo "$((expected - passed - failed)) steps did not run"
   failed=$((expected - passed))
