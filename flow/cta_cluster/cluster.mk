@@ -273,3 +273,34 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS)
 	  echo "# cluster Liberty func mode, extracted parasitics"; \
 	  echo; \
 	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@
+
+# ------------------------------------------------------------------------------
+# Forwarding change at the top level
+# ------------------------------------------------------------------------------
+
+# The top level keeps its routed database. The tile of the forwarding change,
+# with the same abstract, takes the place of the frozen tile's layout and
+# views: the GDS is merged again with it, and the timing is extracted again
+# with its Liberty views.
+CLUSTER_ECO_WORK       := build/cta_cluster_eco
+CLUSTER_ECO_RESULTS    := $(CLUSTER_ECO_WORK)/results/asap7/cta_cluster/base
+CLUSTER_ECO_TILE_WORK  ?= build/cta_tile_eco
+CLUSTER_ECO_TILE_GDS   := $(CLUSTER_ECO_TILE_WORK)/results/asap7/cta_tile/base/6_final.gds
+CLUSTER_ECO_TILE_VIEWS := $(CLUSTER_ECO_TILE_WORK)/views
+CLUSTER_ECO_FILES      := 1_2_yosys.v 6_final.odb 6_final.def 6_final.v 6_final.sdc
+
+.PHONY: cluster-eco
+
+cluster-eco: $(CLUSTER_ECO_RESULTS)/6_final.gds
+
+# The top's database holds the frozen tile's abstract, so the changed tile's
+# abstract must be the same file.
+$(CLUSTER_ECO_RESULTS)/6_final.gds: $(addprefix $(CLUSTER_RESULTS)/,$(CLUSTER_ECO_FILES) 6_final.gds) \
+    $(CLUSTER_ECO_TILE_GDS) $(CLUSTER_ECO_TILE_VIEWS)/cta_tile.lef
+	cmp $(TILE_VIEW_DIR)/cta_tile.lef $(CLUSTER_ECO_TILE_VIEWS)/cta_tile.lef
+	mkdir -p $(CLUSTER_ECO_RESULTS)
+	cp $(addprefix $(CLUSTER_RESULTS)/,$(CLUSTER_ECO_FILES)) $(CLUSTER_ECO_RESULTS)/
+	$(CLUSTER_ORFS) WORK_HOME=$(abspath $(CLUSTER_ECO_WORK)) TILE_VIEW_DIR=$(abspath $(CLUSTER_ECO_TILE_VIEWS)) \
+	  TILE_GDS=$(abspath $(CLUSTER_ECO_TILE_GDS)) do-gds
+	$(MAKE) --no-print-directory cluster-routed-timing CLUSTER_WORK=$(CLUSTER_ECO_WORK) \
+	  TILE_VIEW_DIR=$(CLUSTER_ECO_TILE_VIEWS) TILE_GDS=$(CLUSTER_ECO_TILE_GDS)
