@@ -22,8 +22,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # hash changes, so a stage reruns on new content and never on a new date.
 define update_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp $@ changed"; fi
 endef
 
 # ------------------------------------------------------------------------------
@@ -276,3 +276,137 @@ eco-cases:
 test-home-eco: eco-rtl eco-cases
 	RTL_DIR=$(abspath $(ECO_WORK)/rtl) BUILD_DIR=$(abspath $(ECO_WORK)/home_tb) \
 	  bash tests/home/run.sh +cases=$(ECO_WORK)/tests/cases/home_index.txt
+
+# ------------------------------------------------------------------------------
+# Forwarding change on the routed tile
+# ------------------------------------------------------------------------------
+
+# The ECO starts from the frozen tile's routed database and the patched RTL
+# and writes only to its own folder, so the frozen tile stays as signed off.
+ECO_TILE_RTL     = $(patsubst rtl/%,$(ECO_WORK)/rtl/%,$(TILE_RTL))
+ECO_TILE_WORK   := build/cta_tile_eco
+ECO_TILE_RESULTS := $(ECO_TILE_WORK)/results/asap7/cta_tile/base
+ECO_TILE_REPORTS := $(ECO_TILE_WORK)/reports/asap7/cta_tile/base
+ECO_TILE_STAMPS  := $(ECO_TILE_WORK)/stamps
+ECO_TILE_CORES  := 4
+
+ECO_TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/cta_tile/config.mk \
+  PROJECT_DIR=$(CURDIR) \
+  WORK_HOME=$(abspath $(ECO_TILE_WORK)) \
+  TILE_RTL="$(abspath $(ECO_TILE_RTL))" \
+  NUM_CORES=$(ECO_TILE_CORES) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+ECO_TILE_SETTINGS := $(ECO_TILE_CORES) $(DONT_USE_CELLS)
+
+.PHONY: tile-eco-synth tile-eco-cones tile-eco tile-eco-views
+
+tile-eco-synth: $(ECO_TILE_RESULTS)/1_2_yosys.v
+tile-eco-cones: $(ECO_TILE_RESULTS)/eco_forward_patch.tcl
+tile-eco:       $(ECO_TILE_RESULTS)/6_final.gds
+
+# The frozen tile is built by tile-gds when it is missing, and is otherwise
+# taken as it stands.
+ECO_TILE_FROZEN := $(addprefix $(TILE_RESULTS)/,1_2_yosys.v 6_final.odb 6_final.v 6_final.spef)
+
+$(ECO_TILE_FROZEN):
+	@test -f $@ || $(MAKE) --no-print-directory tile-gds
+
+# The patched copy is made again only when the patch or the frozen RTL is
+# newer, and the synthesis stamp hashes its content.
+$(ECO_TILE_RTL) &: eco/forwarding.patch $(TILE_RTL)
+	$(MAKE) --no-print-directory eco-rtl
+
+# Synthesis of the patched RTL with the tile's own settings
+$(ECO_TILE_STAMPS)/synth: $(ECO_TILE_RTL) FORCE
+	$(call update_stamp,$(ECO_TILE_RTL) flow/cta_tile/config.mk constraints/cta_tile.sdc flow/lib/synth.tcl,$(ECO_TILE_SETTINGS))
+
+$(ECO_TILE_RESULTS)/1_2_yosys.v: $(ECO_TILE_STAMPS)/synth
+	$(ECO_TILE_ORFS) do-yosys-canonicalize do-yosys
+
+# The patch of the routed database, from the routed netlist and the patched
+# synthesis. The values of nets are simulated with the kit's cell functions
+# in every threshold voltage that the routed tile uses.
+ECO_TILE_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT,\
+  $(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))))
+
+$(ECO_TILE_STAMPS)/cones: $(ECO_TILE_RESULTS)/1_2_yosys.v $(ECO_TILE_FROZEN) FORCE
+	$(call update_stamp,$(ECO_TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.def flow/cta_tile/eco_forward_cones.py,$(ECO_TILE_LIBERTY))
+
+$(ECO_TILE_RESULTS)/eco_forward_patch.tcl: $(ECO_TILE_STAMPS)/cones
+	$(PYTHON) flow/cta_tile/eco_forward_cones.py \
+	  --routed $(TILE_RESULTS)/6_final.v \
+	  --def $(TILE_RESULTS)/6_final.def \
+	  --patched $(ECO_TILE_RESULTS)/1_2_yosys.v \
+	  --liberty $(ECO_TILE_LIBERTY) \
+	  --out $@ | tee $(ECO_TILE_WORK)/cones.log
+
+# Patch, placement in the reserve, incremental routing and fill, extraction
+# and the timing of the SRAM paths before and after, each corner in a
+# session of its own. A new cell goes into a reserve band when the band lies
+# within ECO_RESERVE_REACH um of its pins' mean.
+ECO_RESERVE_REACH ?= 20
+ECO_EXTRA_NETS    ?=
+
+ECO_TILE_RUN = $(ECO_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cta_tile/eco_forward.tcl \
+  ECO_START_ODB=$(abspath $(TILE_RESULTS)/6_final.odb) \
+  ECO_START_SPEF=$(abspath $(TILE_RESULTS)/6_final.spef) \
+  ECO_PATCH=$(abspath $(ECO_TILE_RESULTS)/eco_forward_patch.tcl) \
+  ECO_RESERVE_REACH=$(ECO_RESERVE_REACH) \
+  ECO_EXTRA_NETS="$(ECO_EXTRA_NETS)"
+
+ECO_TILE_STEPS := patch extract_ss extract_tt extract_ff frozen close check_slow check_fast
+
+$(ECO_TILE_STAMPS)/route: $(ECO_TILE_RESULTS)/eco_forward_patch.tcl $(ECO_TILE_FROZEN) FORCE
+	$(call update_stamp,$(ECO_TILE_RESULTS)/eco_forward_patch.tcl $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_LATE_CONFIG) constraints/cta_tile.sdc flow/cta_tile/eco_forward.tcl,$(ECO_TILE_SETTINGS) $(ECO_RESERVE_REACH) $(ECO_EXTRA_NETS))
+
+ECO_TILE_SPEF := $(foreach corner,ss tt ff,$(ECO_TILE_RESULTS)/6_final_$(corner).spef)
+
+$(ECO_TILE_RESULTS)/6_final.odb $(ECO_TILE_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/6_final.v $(ECO_TILE_SPEF) &: \
+    $(ECO_TILE_STAMPS)/route
+	for step in $(ECO_TILE_STEPS); do \
+	  $(ECO_TILE_RUN) RUN_LOG_NAME_STEM=6_eco_forward_$$step ECO_STEP=$$step || exit 1; \
+	done
+
+$(ECO_TILE_RESULTS)/6_final.gds: $(ECO_TILE_RESULTS)/6_final.odb
+	$(ECO_TILE_ORFS) do-gds
+
+# Views for the top, one corner a session, as for the frozen tile
+ECO_TILE_VIEW_DIR := $(ECO_TILE_WORK)/views
+ECO_TILE_VIEWS    := $(addprefix $(ECO_TILE_VIEW_DIR)/,cta_tile.lef cta_tile_ss.lib cta_tile_tt.lib \
+  cta_tile_ff.lib cta_tile.v cta_tile_ss.spef cta_tile_tt.spef cta_tile_ff.spef)
+
+ECO_TILE_VIEW_RUN = $(ECO_TILE_ORFS) LOG_DIR=$(abspath $(ECO_TILE_VIEW_DIR)) \
+  VIEW_DIR=$(abspath $(ECO_TILE_VIEW_DIR)) run RUN_SCRIPT=$(CURDIR)/flow/cta_tile/abstract.tcl
+
+tile-eco-views: $(ECO_TILE_VIEWS)
+
+$(ECO_TILE_VIEWS) &: $(ECO_TILE_RESULTS)/6_final.gds flow/cta_tile/abstract.tcl
+	@mkdir -p $(ECO_TILE_VIEW_DIR)
+	$(ECO_TILE_VIEW_RUN) RUN_LOG_NAME_STEM=view_ss VIEW_CORNER=ss VIEW_ODB=$(abspath $(ECO_TILE_RESULTS))/6_final.odb
+	$(ECO_TILE_VIEW_RUN) RUN_LOG_NAME_STEM=view_tt VIEW_CORNER=tt VIEW_ODB=$(abspath $(ECO_TILE_VIEW_DIR))/cta_tile_view.odb
+	$(ECO_TILE_VIEW_RUN) RUN_LOG_NAME_STEM=view_ff VIEW_CORNER=ff VIEW_ODB=$(abspath $(ECO_TILE_VIEW_DIR))/cta_tile_view.odb
+	cp $(ECO_TILE_RESULTS)/6_final.v $(ECO_TILE_VIEW_DIR)/cta_tile.v
+
+# Equivalence of the patched database's netlist with the patched synthesis,
+# register by register. The check must fail on a copy of the netlist with one
+# new gate of the patch given another function.
+.PHONY: tile-eco-equiv tile-eco-equiv-fault
+
+ECO_TILE_EQUIV = $(PYTHON) scripts/eco_equivalence.py \
+  --gold $(ECO_TILE_RESULTS)/1_2_yosys.v \
+  --liberty $(ECO_TILE_LIBERTY)
+
+tile-eco-equiv: $(ECO_TILE_RESULTS)/6_final.v
+	$(ECO_TILE_EQUIV) --gate $< --folder $(ECO_TILE_WORK)/equivalence | tee $(ECO_TILE_WORK)/equivalence.log
+
+ECO_TILE_FAULT := $(ECO_TILE_WORK)/equivalence_fault
+
+tile-eco-equiv-fault: $(ECO_TILE_RESULTS)/6_final.v
+	@mkdir -p $(ECO_TILE_FAULT)
+	sed -E '0,/^ *AND2x2_ASAP7_75t_[A-Z]+ eco_forward_/s//  OR2x2_ASAP7_75t_R eco_forward_/' $< > $(ECO_TILE_FAULT)/6_final.v
+	! cmp -s $< $(ECO_TILE_FAULT)/6_final.v
+	if $(ECO_TILE_EQUIV) --gate $(ECO_TILE_FAULT)/6_final.v --folder $(ECO_TILE_FAULT) | tee $(ECO_TILE_FAULT).log; then \
+	  echo "equivalence check passed a wrong patch"; exit 1; fi
+	@echo "equivalence check caught the wrong patch"

@@ -56,17 +56,28 @@ mutant_lane() {
 # Flow lane: tile through placement with its checks, then the top's netlist
 # ------------------------------------------------------------------------------
 
-flow_lane() {
-  step flow tile_place make --no-print-directory tile-place || return
+tile_checks() {
   step flow tile_flow_checks make --no-print-directory tile-flow-check
   step flow tile_flow_checks_fault make --no-print-directory tile-flow-check-fault
   step flow tile_floorplan_check make --no-print-directory tile-check
   step flow tile_floorplan_check_fault make --no-print-directory tile-check-fault
-  step flow tile_early signoff run signoff/cta_tile.toml -j 8 \
+  step flow tile_early signoff run signoff/cta_tile.toml -j 4 \
     --early build/cta_tile/results/asap7/cta_tile/base/3_place.odb --out "$out/tile_early"
-  step flow cluster_synth make --no-print-directory cluster-synth || return
-  step flow cluster_early signoff run signoff/cta_cluster.toml -j 8 \
+}
+
+cluster_netlist() {
+  step top cluster_synth make --no-print-directory cluster-synth || return
+  step top cluster_early signoff run signoff/cta_cluster.toml -j 4 \
     --early build/cta_cluster/results/asap7/cta_cluster/base/1_2_yosys.v --out "$out/cluster_early"
+}
+
+# The tile's checks and the top's netlist both start from the placed tile.
+flow_lane() {
+  step flow tile_place make --no-print-directory tile-place || return
+  tile_checks &
+  local checks=$!
+  cluster_netlist
+  wait $checks
 }
 
 pids=""
@@ -82,7 +93,7 @@ done
 # Verdict
 # ------------------------------------------------------------------------------
 
-cat "$out"/{cluster,tile,mutants,flow}.summary
+cat "$out"/{cluster,tile,mutants,flow,top}.summary
 passed=$(cat "$out"/*.summary | grep -c '^PASS')
 failed=$(cat "$out"/*.summary | grep -c '^FAIL')
 expected=13
