@@ -142,3 +142,71 @@ swaps can not reach without costing setup, so the swaps come first and cut
 the number of cells that must be placed and routed. The top level now runs
 the same hold ECO in its final stage, without the tile's last step, which
 stops on setup under 5 ps at the slow corner.
+
+8 Timing after the tree, one corner a session
+=============================================
+
+The tree's stage times both corners in one session, and there the generated
+clock ``clk_axi`` takes its latency up to the divider's gate at the fast
+corner's delays: the 16 delay buffers before the gate read 14.5 ps each
+against 27.2 ps at the slow corner alone, so ``clk_axi`` captured about
+230 ps early in every setup check from ``clk``. The flow's figures for
+cl-r10 after the tree (setup -401.5 ps, TNS -1,026 ps; hold -93.2 ps) are
+therefore not sign-off's. ``make cluster-cts-timing`` now times the tree's
+database in one session per mode and corner, as sign-off and
+``make cluster-routed-timing`` do, with the placement's wire estimate. On
+cl-r10 it gave the figures below.
+
+=========== ====================================== =======================================
+mode, corner setup                                  hold
+=========== ====================================== =======================================
+func SS     -168.9 ps, 3 endpoints (TNS -174 ps)   +6.8 ps
+func FF     +78.6 ps                               +2.4 ps
+shift SS    +3,370.5 ps                            +6.8 ps
+shift FF    +4,388.8 ps                            +2.4 ps
+=========== ====================================== =======================================
+
+The miss lay at the enable of the ``clk_axi`` gate of the register block's
+read data (_73972_). After the divider's copy was merged, that gate hung on
+the root buffer's net 348 um from it, with 493 ps of slew and 148 ps of wire
+at its clock pin and 140 ps of setup time. Every ``clk_axi`` branch more than
+40 um from the divider is now fed by a BUFx12 every 100 um, north along the
+west strip and then east, the last one at the branch (``cts.tcl``). Run
+cl-r11 rebuilt the tree with that on cl-r10's placement (commit f23e664;
+the placement is cl-r10's, of commit b4ed678):
+
+=========== ====================================== =======================================
+mode, corner setup                                  hold
+=========== ====================================== =======================================
+func SS     -28.3 ps, 3 endpoints (TNS -34 ps)     +6.8 ps
+func FF     +78.6 ps                               +2.4 ps
+shift SS    +3,286.3 ps                            +6.8 ps
+shift FF    +4,367.7 ps                            +2.4 ps
+=========== ====================================== =======================================
+
+The gate's enable still misses by 28.3 ps: it comes from
+``u_cfg_net.access_done`` 136 um away through two long wires. The other two
+endpoints are tile inputs from the mesh-stop ports at -4.5 and -0.8 ps
+(class 8). No cell of the tree is left with an undriven input (a scan of
+cl-r11's database found none among its 632 dummy loads).
+
+9 Global routing of cl-r11
+==========================
+
+With the workarounds removed (no ``-allow_congestion``, the stock 30 rounds
+of rip-up), global routing of the tree's database of cl-r10 (a scratch run)
+and of cl-r11 ended with no overflow after 15 rounds; at round 5 cl-r10's had
+1,211 left and at round 10 only 22, on edges of no capacity beside tile pins.
+The final usage by layer of cl-r11 is given below.
+
+====== ======== ====== ====== ====== ====== ======
+layer  M2       M3     M4     M5     M6     M7
+====== ======== ====== ====== ====== ====== ======
+usage  24.0%    21.3%  26.0%  17.1%  20.2%  14.2%
+====== ======== ====== ====== ====== ====== ======
+
+The stage's repair after global routing (repair_design over 62,569 nets,
+then repair_timing, both at the global router's parasitics) took over 60
+minutes for repair_design alone. A copy of the tree's database of cl-r11 was
+routed without that repair (cl-r11d) to learn how detailed routing
+converges, while the stage ran on.

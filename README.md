@@ -32,18 +32,26 @@ slack, clocks, electrical), each listed with its figure in
 the top's sign-off run ran out of the machine's 48 GB and was killed; at 8
 (`-j 8`, as `make signoff` runs it) its memory peaked at 45 GB.
 
-The second pass on the top level is under way and has not reached routing
-(runs/cluster-closure.rst). The clock is now a structure: the builder's
-register tree, a spine to the tile pins and the divider, and every sink
-aligned to the mean of the `clk` registers (spec Section 10.3,
-runs/cluster-clock.rst). The grid has M7 straps across every tile and a
-dense M8 and M9 mesh, estimated at 1.33% of drop at 40 um bumps (spec
-Section 11). The scan hops are local, and with the new sign-off
-configuration equiv and rtl pass on cl-r8 (run so_cl5). Placing each
-crossbar home above its column made timing and overflow worse and was taken
-out again. The forwarding change is specified, modelled, reviewed and
-patched (spec Section 9, doc/design_review.rst Section 5); its testbench and
-physical ECO are in progress.
+The second pass on the top level is under way and has not reached detailed
+routing in its own flow (runs/cluster-closure.rst). The clock is now a
+structure: the builder's register tree, a spine to the tile pins and the
+divider, buffered feeds to the far `clk_axi` branches, and every sink aligned
+to the mean of the `clk` registers (spec Section 10.3, runs/cluster-clock.rst).
+Timed one corner a session, as sign-off does, run cl-r11's tree (cl-r10's
+placement, commit f23e664) misses setup by 28.3 ps at three endpoints and meets
+hold at SS and FF; the flow's own two-corner figures mix the corners for
+`clk_axi` and are not sign-off's. Global routing now ends with no overflow
+after its stock rounds, without the first pass's workarounds. The grid has M7
+straps across every tile and a dense M8 and M9 mesh, estimated at 1.33% of
+drop at 40 um bumps, and sign-off now feeds it from those bumps (spec Section
+11). The scan hops are local, and with the new sign-off configuration equiv
+and rtl pass on cl-r8 (run so_cl5). Placing each crossbar home above its
+column made timing and overflow worse and was taken out again. The
+forwarding change is specified, modelled, reviewed and patched (spec Section
+9, doc/design_review.rst Section 5), its testbench is in (frozen design: 11
+stall cycles in the same-chunk trials, forwarding: 0), and its physical ECO
+on the routed tile is in progress. `make handoff` writes the views for chip
+integration (doc/integration.rst).
 
 ![Routed cluster](runs/cta_cluster_route.png)
 
@@ -72,13 +80,14 @@ Targets against measured results:
 | top level setup WNS at placement, SS | no worse than -55 ps | +21.3 ps | bc52c31, cl-p7 |
 | top level cells | 34,000 planned (limit 1.5 times) | 44,518 at synthesis, 59,033 routed | 6045025; 3246d26, cl-r8 |
 | top level setup after the clock tree, SS | 0 | -90.1 ps (flow), hold +5.2 ps at FF; global route overflow 344 | 3246d26, cl-r8 |
+| top level setup after the clock tree, one corner a session | 0 | -28.3 ps at SS (3 endpoints), hold +6.8 ps at SS and +2.4 ps at FF (placement estimate); global route overflow 0 | f23e664 on cl-r10's placement (b4ed678), cl-r11, `make cluster-cts-timing` |
 | top level slack, routed (sign-off) | 0 | setup -733.1 ps at SS, hold -221.6 ps at FF | 3767c3c, cl-r8, so_cl4 |
 | top level DRC and LVS | clean | 1,489 router markers (sign-off's check); drc 14 of 17 rules fail on 570 of 2,850 windows; lvs 118 shorts | 3767c3c, cl-r8, so_cl4 |
 | channels between tiles, outline | at most 12 um, about 2:1 | 11.872 and 11.880 um, 747.792 x 373.14 um (2.004:1) | 1b181ad, cl-r7, own check-targets |
 | record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | 3246d26, cl-r8, own check-record-latency on the routed top |
 | scan chains | every flop on a chain | tile 4 x 2,346; cluster 16 of 5,287 to 5,288, all shift | 3767c3c, tile-r7 and cl-r8, own check-scan-shift |
 | mesh-stop, AXI, status budgets | 722 ps, 1,000 ps, 556 ps | output setup -144.4 ps at SS (ms6_req_data[32]), output hold -128.7 ps at FF; clk_axi port skew 229.4 ps (limit 111.1) | 3767c3c, cl-r8, so_cl4 |
-| stall-free forwarding change | no stall cycle | specified, model passes (16.6M states), 17 of 17 home cases on the patched RTL; not yet built | e8a683b, `make model`, `make test-home-eco` |
+| stall-free forwarding change | no stall cycle | specified, model passes (16.6M states), 17 of 17 home cases on the patched RTL; same-chunk trials of the bench: 11 stall cycles frozen, 0 with forwarding; physical ECO not yet built | e8a683b, `make model`, `make test-home-eco`; 36145a4, bench `+test=hot_line` |
 
 The tile figures marked sign-off come from `signoff run signoff/cta_tile.toml`
 on the routed tile after its hold ECO (runs/tile-route.rst, runs/signoff.csv). Figures of the
@@ -101,12 +110,15 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, and rumur for the models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (also `.ci/run`): bench, coverage and mutants at both levels, home cases, tile placement and its checks, early sign-off at both levels |
+| `make ci` | the landing checks (also `.ci/run`), in four lanes: bench and coverage at both levels, home cases, the mutant draws of both levels, tile placement and its checks beside the top's netlist, early sign-off at both levels (31 minutes for a clean clone at 4c54559, the tile's synthesis and placement taking 21.6 of them) |
 | `make tile-place` | tile synthesis, floorplan and placement in `build/cta_tile` |
 | `make tile-check`, `make tile-flow-check` | floorplan and scan targets; constraints, macros and supplies of the placed tile |
 | `make tile-gds`, `make tile-views` | tile through routing to GDS, and its views for the top (LEF, Liberty, netlist, SPEF) |
 | `make cluster-place`, `make cluster-gds` | top level through placement, or to GDS, in `build/cta_cluster` |
-| `make signoff` | both levels rebuilt to GDS, `signoff run` of each and the own checks (hours; outside CI) |
+| `make cluster-cts-timing` | the top's tree database timed one mode and corner a session, as sign-off times it |
+| `make cluster-power-sources` | the bump feed points of sign-off's drop check, from the top's grid |
+| `make cluster-eco`, `make handoff` | the top with the forwarding change's tile; the hand-off views in `build/handoff` |
+| `make signoff` | both levels and the forwarding change rebuilt to GDS, `signoff run` of each of the four configurations and the own checks (hours; outside CI) |
 | `make test-home` | directed cases of the home pipeline |
 | `make model` | the Murphi models (outside CI) |
 
