@@ -209,4 +209,48 @@ The stage's repair after global routing (repair_design over 62,569 nets,
 then repair_timing, both at the global router's parasitics) took over 60
 minutes for repair_design alone. A copy of the tree's database of cl-r11 was
 routed without that repair (cl-r11d) to learn how detailed routing
-converges, while the stage ran on.
+converges, while the stage ran on. Its first round of detailed routing took
+57 minutes on 8 threads and left 42,027 markers (cl-r8: 52,260), most of
+them on M2 at the cells' pins (8,988 end-of-line keep-outs, 5,263 shorts);
+it was stopped in the second round, which would not have ended within this
+pass.
+
+10 Clock latency on routed clock nets
+=====================================
+
+The tree is aligned on the placement's estimate, with every clock wire at
+M5's resistance (``cts_setup.tcl``). To see what the layout will give, the
+964 clock nets of cl-r11d's global route were routed alone in a scratch
+session (every other signal net removed), extracted with the kit's rules
+and timed at SS with the clocks alone; the same placement was timed with
+the estimate at M5, M6 and M7 in the same session. The estimates and the
+extraction disagree as below (ps, SS; this session has no driving cell on
+``clk``, so its M5 figures lie 62 ps under the tree stage's).
+
+=================== ========= ========= ========= ===========
+sink                M5        M6        M7        extracted
+=================== ========= ========= ========= ===========
+clk registers, mean 898       828       797       816
+clk_axi registers   878       863       853       840
+u_tile0/clk         515       499       494       486
+u_tile3/clk         531       464       447       416
+u_tile6/clk         495       428       409       378
+u_tile7/clk         529       463       446       358
+divider gate        527       525       523       520
+=================== ========= ========= ========= ===========
+
+The estimate at M5 puts the register tree 82 ps late and the tile pins 29 to
+171 ps late, most for the tiles at the far end of the spine, so a tree
+aligned on it comes out with the tiles' registers 68 ps ahead of to 60 ps
+behind the top's (tile insertion 390 ps). At M7 the register tree is 19 ps
+early and the pins 8 to 88 ps late. The next step is to align the tree on
+extracted clock routes: once the tree is built and aligned on the estimate,
+its clock nets are routed and extracted in a session of their own, and the
+delay strings at the tile pins, the divider and the register tree's root
+are corrected from those arrivals. It has not been written yet. A first attempt to time the
+global routes from the guide file had no wire parasitics at all
+(``read_guides`` gives none, GRT-0008), and its figures were discarded.
+The stage's own repair after global routing, which times the routes that
+it has just made with both corners loaded, read setup -553.8 ps at the
+``clk_axi`` gate's enable and TNS -215 ns over 7,685 endpoints before its
+first move.
