@@ -44,7 +44,12 @@ cl-r8   cluster  signoff  -733.1   -1,853,000 -221.6    344      1,489 59,033 8,
 cl-r9a  cluster  place    --       --         --        --       --    --     --         before 23a897d
 cl-r9b  cluster  cts      -164.9   -106,183   -662.2    --       --    --     --         before 23a897d
 cl-r10  cluster  place    -2.5     -2.5       --        --       --    --     --         b4ed678
-cl-r10  cluster  cts      -404.7   -928       --        --       --    --     --         b4ed678
+cl-r10  cluster  cts      -401.5   -1,026     -93.2     --       --    57,878 8,854      b4ed678
+cl-r10  cluster  cts, 1c  -168.9   -174       +2.4      --       --    57,878 8,854      b4ed678
+cl-r11  cluster  cts      -273.6   -946       -70.5     --       --    58,003 8,864      f23e664
+cl-r11  cluster  cts, 1c  -28.3    -34        +2.4      --       --    58,003 8,864      f23e664
+cl-r11  cluster  grt      --       --         --        0        --    --     --         f23e664
+cl-r11d cluster  route    --       --         --        0        42,027 58,003 8,864     f23e664
 ======= ======== ======== ======== ========== ========= ======== ===== ====== ========== ==============
 
 From the clock tree on, overflow is the global router's, DRC is the
@@ -68,8 +73,16 @@ the markers of its router check. Run cl-r9a (crossbar homes above their columns,
 routability-driven placement) was stopped in global placement, which
 diverged. The cl-r9b row gives its new clock tree before repair, rebuilt on
 its placement in a scratch session; its repair was stopped after 60 minutes
-(see ``cluster-closure.rst``). The cl-r10 clock-tree row is after setup
-repair; its hold repair was stopped unfinished.
+(see ``cluster-closure.rst``). The cl-r10 and cl-r11 clock-tree rows give
+the flow's figures after the stage's repair, with both corners in one
+session, where the ``clk_axi`` latency mixes them; the rows marked 1c give
+the same database timed one mode and corner a session (``make
+cluster-cts-timing``), as sign-off times it. Run cl-r11 has cl-r10's
+placement (commit b4ed678) and the tree and routing scripts of f23e664; its
+global route row is the router's overflow, and its stage's repair was still
+running at the end of this pass. Run cl-r11d is a copy of cl-r11's tree
+routed without the global-route stage's repair, stopped in the second round
+of detailed routing; its DRC figure is the first round's markers.
 
 Area is standard-cell area without taps; in the tile the four SRAMs add
 6,224 um2, and the cluster's cells are counted without its eight tiles.
