@@ -18,17 +18,20 @@ the structure, equivalence and RTL items of sign-off. The runs below are the
 ones that decided something. Figures are the flow's, at the slow corner for
 setup and the fast corner for hold, with placement parasitics.
 
-====== ============================================= ============= ============================================
-run    change                                        stage reached result
-====== ============================================= ============= ============================================
-so_cl5 sign-off config with [[allow]] and            equiv, rtl,   equiv and rtl pass on cl-r8; structure
-       [[inserted]] entries, on cl-r8                structure     fails only on the clkload cells
-cl-r9a homes above their columns, routability mode   global place  stopped: the placer diverged
-cl-r9b homes, new clock structure                    clock tree    stopped in repair after 60 minutes
-p2     homes above their columns (scratch)           placement     worse than cl-r8, see Section 3
-cl-r10 no homes, new clock structure, local scan     clock tree    placed at -2.5 ps; in repair at the end
-       hops, new grid                                              of this pass
-====== ============================================= ============= ============================================
+======= ============================================= ============= ============================================
+run     change                                        stage reached result
+======= ============================================= ============= ============================================
+so_cl5  sign-off config with [[allow]] and            equiv, rtl,   equiv and rtl pass on cl-r8; structure
+        [[inserted]] entries, on cl-r8                structure     fails only on the clkload cells
+cl-r9a  homes above their columns, routability mode   global place  stopped: the placer diverged
+cl-r9b  homes, new clock structure                    clock tree    stopped in repair after 60 minutes
+p2      homes above their columns (scratch)           placement     worse than cl-r8, see Section 3
+cl-r10  no homes, new clock structure, local scan     clock tree    placed at -2.5 ps; tree -168.9 ps one corner
+        hops, new grid                                              a session (Section 8)
+cl-r11  cl-r10's placement, clk_axi feeds             global route  tree -28.3 ps one corner a session; no
+                                                                    overflow; stage repair unfinished
+cl-r11d cl-r11's tree, no global-route repair         detail route  42,027 markers after round 1; stopped
+======= ============================================= ============= ============================================
 
 2 Routability-driven placement
 ==============================
@@ -157,14 +160,14 @@ database in one session per mode and corner, as sign-off and
 ``make cluster-routed-timing`` do, with the placement's wire estimate. On
 cl-r10 it gave the figures below.
 
-=========== ====================================== =======================================
-mode, corner setup                                  hold
-=========== ====================================== =======================================
-func SS     -168.9 ps, 3 endpoints (TNS -174 ps)   +6.8 ps
-func FF     +78.6 ps                               +2.4 ps
-shift SS    +3,370.5 ps                            +6.8 ps
-shift FF    +4,388.8 ps                            +2.4 ps
-=========== ====================================== =======================================
+============ ====================================== =======================================
+mode, corner setup                                   hold
+============ ====================================== =======================================
+func SS      -168.9 ps, 3 endpoints (TNS -174 ps)   +6.8 ps
+func FF      +78.6 ps                               +2.4 ps
+shift SS     +3,370.5 ps                            +6.8 ps
+shift FF     +4,388.8 ps                            +2.4 ps
+============ ====================================== =======================================
 
 The miss lay at the enable of the ``clk_axi`` gate of the register block's
 read data (_73972_). After the divider's copy was merged, that gate hung on
@@ -175,14 +178,14 @@ west strip and then east, the last one at the branch (``cts.tcl``). Run
 cl-r11 rebuilt the tree with that on cl-r10's placement (commit f23e664;
 the placement is cl-r10's, of commit b4ed678):
 
-=========== ====================================== =======================================
-mode, corner setup                                  hold
-=========== ====================================== =======================================
-func SS     -28.3 ps, 3 endpoints (TNS -34 ps)     +6.8 ps
-func FF     +78.6 ps                               +2.4 ps
-shift SS    +3,286.3 ps                            +6.8 ps
-shift FF    +4,367.7 ps                            +2.4 ps
-=========== ====================================== =======================================
+============ ====================================== =======================================
+mode, corner setup                                   hold
+============ ====================================== =======================================
+func SS      -28.3 ps, 3 endpoints (TNS -34 ps)     +6.8 ps
+func FF      +78.6 ps                               +2.4 ps
+shift SS     +3,286.3 ps                            +6.8 ps
+shift FF     +4,367.7 ps                            +2.4 ps
+============ ====================================== =======================================
 
 The gate's enable still misses by 28.3 ps: it comes from
 ``u_cfg_net.access_done`` 136 um away through two long wires. The other two

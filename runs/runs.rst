@@ -15,42 +15,42 @@ at the SS corner (0.63 V, 100 C) with 5% derates, 33 ps setup uncertainty,
 ideal clocks and placement parasitics; hold is at FF. Overflow is the global
 placer's final overflow. The commit is the one whose files the run used.
 
-======= ======== ======== ======== ========== ========= ======== ===== ====== ========== ==============
-run     level    stage    WNS (ps) TNS (ps)   hold (ps) overflow DRC   cells  area (um2) commit
-======= ======== ======== ======== ========== ========= ======== ===== ====== ========== ==============
-tile-p1 cta_tile legalize --       --         --        --       --    --     --         before 90f78a9
-tile-p2 cta_tile place    +10.2    0          --        --       --    40,005 6,301      before 90f78a9
-tile-p3 cta_tile place    +27.5    0          -3.1      0.195    --    40,134 6,328      90f78a9
-tile-p4 cta_tile place    +27.5    0          -3.1      0.195    --    40,134 6,328      14a981c
-tile-p5 cta_tile place    +25.9    0          -1.5      0.193    --    40,484 6,388      8325372
-cl-p1   cluster  place    -585.4   -2,979,405 -65.5     --       --    52,899 8,242      before a463b2f
-cl-p2   cluster  place    -51.6    -760       -50.8     0.194    --    55,749 8,530      before a463b2f
-cl-p3   cluster  place    -139.0   -1,665     -50.8     --       --    55,868 8,573      a463b2f
-cl-p7   cluster  place    +21.3    0          -50.8     --       --    55,309 8,417      bc52c31
-tile-c1 cta_tile cts      -83.8    --         --        --       --    --     --         before 6faaa2b
-tile-c2 cta_tile cts      +6.8     --         --        --       --    --     --         before 6faaa2b
-tile-c3 cta_tile cts      +13.9    0          -1.5      --       --    46,331 7,180      before 6faaa2b
-tile-r3 cta_tile route    +6.4     0          +0.7      0        2     46,494 7,192      before 6faaa2b
-tile-r4 cta_tile GDS      +9.3     0          -6.2      0        0     47,123 7,256      6faaa2b
-tile-r5 cta_tile ECO      +8.1     0          +1.0      0        0     47,208 7,261      a2388c8
-tile-r6 cta_tile ECO      +9.1     0          +7.0      0        0     47,275 7,267      c1bcc07
-tile-r7 cta_tile ECO      +9.1     0          +7.0      0        0     47,275 7,267      a3cdf13
-cl-r3   cluster  cts      -284.7   -57,437    -367.0    45,923   --    52,474 8,524      before cc580c9
-cl-r4   cluster  cts      -326.7   -40,817    -375.2    46,877   --    52,405 8,511      cc580c9
-cl-r7   cluster  cts      -101.3   -120.8     +6.0      548      --    58,807 --         1b181ad
-cl-r8   cluster  cts      -90.1    -148.0     +5.2      344      --    59,033 8,936      3246d26
-cl-r8   cluster  route    --       --         --        344      1,518 59,033 8,936      3246d26
-cl-r8   cluster  signoff  -733.1   -1,853,000 -221.6    344      1,489 59,033 8,936      3767c3c
-cl-r9a  cluster  place    --       --         --        --       --    --     --         before 23a897d
-cl-r9b  cluster  cts      -164.9   -106,183   -662.2    --       --    --     --         before 23a897d
-cl-r10  cluster  place    -2.5     -2.5       --        --       --    --     --         b4ed678
-cl-r10  cluster  cts      -401.5   -1,026     -93.2     --       --    57,878 8,854      b4ed678
-cl-r10  cluster  cts, 1c  -168.9   -174       +2.4      --       --    57,878 8,854      b4ed678
-cl-r11  cluster  cts      -273.6   -946       -70.5     --       --    58,003 8,864      f23e664
-cl-r11  cluster  cts, 1c  -28.3    -34        +2.4      --       --    58,003 8,864      f23e664
-cl-r11  cluster  grt      --       --         --        0        --    --     --         f23e664
-cl-r11d cluster  route    --       --         --        0        42,027 58,003 8,864     f23e664
-======= ======== ======== ======== ========== ========= ======== ===== ====== ========== ==============
+======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
+run     level    stage    WNS (ps) TNS (ps)   hold (ps) overflow DRC    cells  area (um2) commit
+======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
+tile-p1 cta_tile legalize --       --         --        --       --     --     --         before 90f78a9
+tile-p2 cta_tile place    +10.2    0          --        --       --     40,005 6,301      before 90f78a9
+tile-p3 cta_tile place    +27.5    0          -3.1      0.195    --     40,134 6,328      90f78a9
+tile-p4 cta_tile place    +27.5    0          -3.1      0.195    --     40,134 6,328      14a981c
+tile-p5 cta_tile place    +25.9    0          -1.5      0.193    --     40,484 6,388      8325372
+cl-p1   cluster  place    -585.4   -2,979,405 -65.5     --       --     52,899 8,242      before a463b2f
+cl-p2   cluster  place    -51.6    -760       -50.8     0.194    --     55,749 8,530      before a463b2f
+cl-p3   cluster  place    -139.0   -1,665     -50.8     --       --     55,868 8,573      a463b2f
+cl-p7   cluster  place    +21.3    0          -50.8     --       --     55,309 8,417      bc52c31
+tile-c1 cta_tile cts      -83.8    --         --        --       --     --     --         before 6faaa2b
+tile-c2 cta_tile cts      +6.8     --         --        --       --     --     --         before 6faaa2b
+tile-c3 cta_tile cts      +13.9    0          -1.5      --       --     46,331 7,180      before 6faaa2b
+tile-r3 cta_tile route    +6.4     0          +0.7      0        2      46,494 7,192      before 6faaa2b
+tile-r4 cta_tile GDS      +9.3     0          -6.2      0        0      47,123 7,256      6faaa2b
+tile-r5 cta_tile ECO      +8.1     0          +1.0      0        0      47,208 7,261      a2388c8
+tile-r6 cta_tile ECO      +9.1     0          +7.0      0        0      47,275 7,267      c1bcc07
+tile-r7 cta_tile ECO      +9.1     0          +7.0      0        0      47,275 7,267      a3cdf13
+cl-r3   cluster  cts      -284.7   -57,437    -367.0    45,923   --     52,474 8,524      before cc580c9
+cl-r4   cluster  cts      -326.7   -40,817    -375.2    46,877   --     52,405 8,511      cc580c9
+cl-r7   cluster  cts      -101.3   -120.8     +6.0      548      --     58,807 --         1b181ad
+cl-r8   cluster  cts      -90.1    -148.0     +5.2      344      --     59,033 8,936      3246d26
+cl-r8   cluster  route    --       --         --        344      1,518  59,033 8,936      3246d26
+cl-r8   cluster  signoff  -733.1   -1,853,000 -221.6    344      1,489  59,033 8,936      3767c3c
+cl-r9a  cluster  place    --       --         --        --       --     --     --         before 23a897d
+cl-r9b  cluster  cts      -164.9   -106,183   -662.2    --       --     --     --         before 23a897d
+cl-r10  cluster  place    -2.5     -2.5       --        --       --     --     --         b4ed678
+cl-r10  cluster  cts      -401.5   -1,026     -93.2     --       --     57,878 8,854      b4ed678
+cl-r10  cluster  cts, 1c  -168.9   -174       +2.4      --       --     57,878 8,854      b4ed678
+cl-r11  cluster  cts      -273.6   -946       -70.5     --       --     58,003 8,864      f23e664
+cl-r11  cluster  cts, 1c  -28.3    -34        +2.4      --       --     58,003 8,864      f23e664
+cl-r11  cluster  grt      --       --         --        0        --     --     --         f23e664
+cl-r11d cluster  route    --       --         --        0        42,027 58,003 8,864      f23e664
+======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
 
 From the clock tree on, overflow is the global router's, DRC is the
 detailed router's marker count, and hold is at FF. The tile-r4 row gives the
