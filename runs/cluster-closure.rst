@@ -230,23 +230,28 @@ the estimate at M5, M6 and M7 in the same session. The estimates and the
 extraction disagree as below (ps, SS; this session has no driving cell on
 ``clk``, so its M5 figures lie 62 ps under the tree stage's).
 
-=================== ========= ========= ========= ===========
-sink                M5        M6        M7        extracted
-=================== ========= ========= ========= ===========
-clk registers, mean 898       828       797       816
-clk_axi registers   878       863       853       840
-u_tile0/clk         515       499       494       486
-u_tile3/clk         531       464       447       416
-u_tile6/clk         495       428       409       378
-u_tile7/clk         529       463       446       358
-divider gate        527       525       523       520
-=================== ========= ========= ========= ===========
+=================== ========= ========= ========= ============= ===========
+sink                M5        M6        M7        global routes extracted
+=================== ========= ========= ========= ============= ===========
+clk registers, mean 898       828       797       934           816
+clk_axi registers   878       863       853       891           840
+u_tile0/clk         515       499       494       526           486
+u_tile3/clk         531       464       447       566           416
+u_tile6/clk         495       428       409       501           378
+u_tile7/clk         529       463       446       512           358
+divider gate        527       525       523       531           520
+=================== ========= ========= ========= ============= ===========
 
 The estimate at M5 puts the register tree 82 ps late and the tile pins 29 to
 171 ps late, most for the tiles at the far end of the spine, so a tree
 aligned on it comes out with the tiles' registers 68 ps ahead of to 60 ps
 behind the top's (tile insertion 390 ps). At M7 the register tree is 19 ps
-early and the pins 8 to 88 ps late. The next step is to align the tree on
+early and the pins 8 to 88 ps late. The global router's own routes of the
+clock nets (routed alone, timed in the same session) read later still, 118
+ps at the registers, so the figures of the global-route stage's repair are
+pessimistic on every path that a clock's lateness hurts. The tree's stage
+now estimates the clock wires at M6's resistance (``cts_setup.tcl``), 12 ps
+off at the registers here; no tree has yet been built with it. The next step is to align the tree on
 extracted clock routes: once the tree is built and aligned on the estimate,
 its clock nets are routed and extracted in a session of their own, and the
 delay strings at the tile pins, the divider and the register tree's root

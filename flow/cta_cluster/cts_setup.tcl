@@ -4,9 +4,11 @@
 # ==============================================================================
 
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
-# on M4 to M7. M5's resistance is taken instead, so the builder does not
-# insert a buffer level for wire it will not see.
-set_wire_rc -clock -layer M5
+# on M4 to M7. With M5's resistance the tree of run cl-r11 read 82 ps later
+# at its registers than its clock nets routed and extracted, and with M6's
+# 12 ps (runs/cluster-closure.rst Section 10), so M6 is taken. The tree is
+# aligned on this estimate.
+set_wire_rc -clock -layer M6
 
 source $::env(PROJECT_DIR)/flow/cta_cluster/legalize.tcl
 

@@ -66,7 +66,7 @@ proc annotate {name} {
   } else {
     puts "Warning: hand-off: $::database is not routed, timed on the placement estimate"
     source $::env(PLATFORM_DIR)/setRC.tcl
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer M6
     estimate_parasitics -placement
   }
 }

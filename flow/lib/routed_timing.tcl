@@ -7,7 +7,7 @@ set mode   $::env(SIGNOFF_MODE)
 set corner $::env(TIMING_CORNER)
 
 # A database before routing is timed on the placement's wire estimate, with
-# the clock wires at M5's resistance as in the tree's stage.
+# the clock wires at M6's resistance as in the top's tree stage.
 set estimated [expr {[info exists ::env(TIMING_PARASITICS)] && $::env(TIMING_PARASITICS) eq "placement"}]
 set stem   [expr {$estimated ? "placed_timing" : "routed_timing"}]
 set name   ${stem}_${mode}_${corner}
@@ -36,7 +36,7 @@ read_db $::env(ROUTED_ODB)
 proc annotate {} {
   if {$::estimated} {
     source $::env(PLATFORM_DIR)/setRC.tcl
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer M6
     estimate_parasitics -placement
   } else {
     read_spef $::spef
