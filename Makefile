@@ -332,15 +332,31 @@ ECO_TILE_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT
   $(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))))
 
 $(ECO_TILE_STAMPS)/cones: $(ECO_TILE_RESULTS)/1_2_yosys.v $(ECO_TILE_FROZEN) FORCE
-	$(call update_stamp,$(ECO_TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.def flow/cta_tile/eco_forward_cones.py,$(ECO_TILE_LIBERTY))
+	$(call update_stamp,$(ECO_TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.def flow/cta_tile/eco_forward_cones.py scripts/eco_equivalence.py,$(ECO_TILE_LIBERTY))
+
+# The patch rests on simulation, so its netlist is proved before routing.
+# Endpoints that the first proof finds wrong take a copy of their cone in a
+# second patch, whose proof must pass.
+ECO_TILE_CONES = $(PYTHON) flow/cta_tile/eco_forward_cones.py \
+  --routed $(TILE_RESULTS)/6_final.v \
+  --def $(TILE_RESULTS)/6_final.def \
+  --patched $(ECO_TILE_RESULTS)/1_2_yosys.v \
+  --liberty $(ECO_TILE_LIBERTY)
+
+ECO_TILE_CONES_DIR := $(ECO_TILE_WORK)/cones
 
 $(ECO_TILE_RESULTS)/eco_forward_patch.tcl: $(ECO_TILE_STAMPS)/cones
-	$(PYTHON) flow/cta_tile/eco_forward_cones.py \
-	  --routed $(TILE_RESULTS)/6_final.v \
-	  --def $(TILE_RESULTS)/6_final.def \
-	  --patched $(ECO_TILE_RESULTS)/1_2_yosys.v \
-	  --liberty $(ECO_TILE_LIBERTY) \
-	  --out $@ | tee $(ECO_TILE_WORK)/cones.log
+	@mkdir -p $(ECO_TILE_CONES_DIR)
+	rm -f $(ECO_TILE_CONES_DIR)/exact.txt
+	$(ECO_TILE_CONES) --out $(ECO_TILE_CONES_DIR)/first.tcl --netlist $(ECO_TILE_CONES_DIR)/first.v \
+	  | tee $(ECO_TILE_CONES_DIR)/first.log
+	-$(ECO_TILE_EQUIV) --gate $(ECO_TILE_CONES_DIR)/first.v --folder $(ECO_TILE_CONES_DIR)/first_proof \
+	  --failed $(ECO_TILE_CONES_DIR)/exact.txt | tee -a $(ECO_TILE_CONES_DIR)/first.log
+	$(ECO_TILE_CONES) --exact $(ECO_TILE_CONES_DIR)/exact.txt --out $(ECO_TILE_CONES_DIR)/final.tcl \
+	  --netlist $(ECO_TILE_CONES_DIR)/final.v | tee $(ECO_TILE_CONES_DIR)/final.log
+	$(ECO_TILE_EQUIV) --gate $(ECO_TILE_CONES_DIR)/final.v --folder $(ECO_TILE_CONES_DIR)/final_proof \
+	  | tee -a $(ECO_TILE_CONES_DIR)/final.log
+	cp $(ECO_TILE_CONES_DIR)/final.tcl $@
 
 # Patch, placement in the reserve, incremental routing and fill, extraction
 # and the timing of the SRAM paths before and after, each corner in a

@@ -35,12 +35,16 @@ step() {
 step build_tile make --no-print-directory tile-gds tile-views || exit 1
 step build_cluster make --no-print-directory cluster-gds || exit 1
 
+# The forwarding change on the frozen tile, and the top level with it
+step build_tile_eco make --no-print-directory tile-eco tile-eco-views || exit 1
+step build_cluster_eco make --no-print-directory cluster-eco || exit 1
+
 # ------------------------------------------------------------------------------
-# Sign-off, one level at a time
+# Sign-off, one level and build at a time
 # ------------------------------------------------------------------------------
 
 # Only SIGNOFF PASS passes. OPEN exits 0, so the verdict line is read.
-for name in cta_tile cta_cluster; do
+for name in cta_tile cta_cluster cta_tile_eco cta_cluster_eco; do
   step "signoff_$name" bash -c \
     "signoff run signoff/$name.toml -j ${SIGNOFF_JOBS:-8} --out $out/$name | tee $out/$name.verdict; \
      tail -n 1 $out/$name.verdict | grep -q '^SIGNOFF PASS'"
