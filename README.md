@@ -50,7 +50,8 @@ column made timing and overflow worse and was taken out again. The
 forwarding change is specified, modelled, reviewed and patched (spec Section
 9, doc/design_review.rst Section 5), its testbench is in (frozen design: 11
 stall cycles in the same-chunk trials, forwarding: 0), and its physical ECO
-on the routed tile is in progress. `make handoff` writes the views for chip
+on the routed tile is patched, proved and globally routed, with detailed
+routing still to finish (runs/tile-eco.rst). `make handoff` writes the views for chip
 integration (doc/integration.rst).
 
 ![Routed cluster](runs/cta_cluster_route.png)
@@ -87,7 +88,7 @@ Targets against measured results:
 | record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | 3246d26, cl-r8, own check-record-latency on the routed top |
 | scan chains | every flop on a chain | tile 4 x 2,346; cluster 16 of 5,287 to 5,288, all shift | 3767c3c, tile-r7 and cl-r8, own check-scan-shift |
 | mesh-stop, AXI, status budgets | 722 ps, 1,000 ps, 556 ps | output setup -144.4 ps at SS (ms6_req_data[32]), output hold -128.7 ps at FF; clk_axi port skew 229.4 ps (limit 111.1) | 3767c3c, cl-r8, so_cl4 |
-| stall-free forwarding change | no stall cycle | specified, model passes (16.6M states), 17 of 17 home cases on the patched RTL; same-chunk trials of the bench: 11 stall cycles frozen, 0 with forwarding; physical ECO not yet built | e8a683b, `make model`, `make test-home-eco`; 36145a4, bench `+test=hot_line` |
+| stall-free forwarding change | no stall cycle | specified, model passes (16.6M states), 17 of 17 home cases on the patched RTL; same-chunk trials of the bench: 11 stall cycles frozen, 0 with forwarding; physical ECO patched (1,245 cells added, 718 removed), proved equal to the patched synthesis and globally routed without overflow, detailed routing not finished | e8a683b, `make model`, `make test-home-eco`; 36145a4, bench `+test=hot_line`; 9ec8fd9, eco-t1 (runs/tile-eco.rst) |
 
 The tile figures marked sign-off come from `signoff run signoff/cta_tile.toml`
 on the routed tile after its hold ECO (runs/tile-route.rst, runs/signoff.csv). Figures of the
