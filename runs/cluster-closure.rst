@@ -262,3 +262,35 @@ The stage's own repair after global routing, which times the routes that
 it has just made with both corners loaded, read setup -553.8 ps at the
 ``clk_axi`` gate's enable and TNS -215 ns over 7,685 endpoints before its
 first move.
+
+11 Run cl-r12, the tree on the M6 estimate
+==========================================
+
+Run cl-r12 rebuilt the tree on cl-r10's placement with the clock wires
+estimated at M6 (commit 350a5f0). The registers' mean came out at 894 ps,
+after 10 delay buffers at the tree's root, against 959 ps in cl-r11, and
+the tile pins took 11 to 0 delay buffers. Timed one mode and corner a
+session (``make cluster-cts-timing``):
+
+============ ====================================== =======================================
+mode, corner setup                                  hold
+============ ====================================== =======================================
+func SS      -18.9 ps, 94 endpoints (TNS -580 ps)   +8.9 ps
+func FF      +89.7 ps                               +5.2 ps
+shift SS     +3,455.6 ps                            +8.9 ps
+shift FF     +4,406.3 ps                            +5.2 ps
+============ ====================================== =======================================
+
+Every endpoint that fails is a mesh-stop input of u_tile4 (class 8); the
+``clk_axi`` gate's enable now passes. Its clock nets, routed alone and
+extracted as in Section 10, put the tile pins at 357 to 429 ps and the
+registers at 753 ps. Routed alone, cl-r11's registers read 768 ps against
+816 ps when routed among the signals, while its tile pins read the same
+within 1 ps either way, so the registers of cl-r12 are expected near 800 ps
+in the layout, and its tiles' registers (pin plus 390 ps) at 747 to 819 ps:
+53 ps ahead of to 19 ps behind the top's, against 68 ps ahead to 60 ps
+behind in cl-r11. The back-row tiles (u_tile4 to u_tile7, fed across the
+front-row tile on M7) arrive 50 ps ahead of the front row in the
+extraction, which the estimate does not show; aligning on extracted clock
+routes (Section 10) is still the next step.
+

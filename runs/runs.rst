@@ -50,6 +50,7 @@ cl-r11  cluster  cts      -273.6   -946       -70.5     --       --     58,003 8
 cl-r11  cluster  cts, 1c  -28.3    -34        +2.4      --       --     58,003 8,864      f23e664
 cl-r11  cluster  grt      --       --         --        0        --     --     --         f23e664
 cl-r11d cluster  route    --       --         --        0        42,027 58,003 8,864      f23e664
+cl-r12  cluster  cts, 1c  -18.9    -580       +5.2      --       --     --     --         350a5f0
 ======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
 
 From the clock tree on, overflow is the global router's, DRC is the
@@ -82,7 +83,9 @@ placement (commit b4ed678) and the tree and routing scripts of f23e664; its
 global route row is the router's overflow, and its stage's repair was still
 running at the end of this pass. Run cl-r11d is a copy of cl-r11's tree
 routed without the global-route stage's repair, stopped in the second round
-of detailed routing; its DRC figure is the first round's markers.
+of detailed routing; its DRC figure is the first round's markers. Run
+cl-r12 rebuilt the tree on cl-r10's placement with the clock wires
+estimated at M6.
 
 Area is standard-cell area without taps; in the tile the four SRAMs add
 6,224 um2, and the cluster's cells are counted without its eight tiles.

@@ -40,7 +40,10 @@ to the mean of the `clk` registers (spec Section 10.3, runs/cluster-clock.rst).
 Timed one corner a session, as sign-off does, run cl-r11's tree (cl-r10's
 placement, commit f23e664) misses setup by 28.3 ps at three endpoints and meets
 hold at SS and FF; the flow's own two-corner figures mix the corners for
-`clk_axi` and are not sign-off's. Global routing now ends with no overflow
+`clk_axi` and are not sign-off's. Its clock nets, routed and extracted, arrive
+82 ps earlier at the registers than the M5 wire estimate that aligned them,
+so the tree now uses M6's (run cl-r12: -18.9 ps at SS, all at mesh-stop
+inputs of one back-row tile). Global routing now ends with no overflow
 after its stock rounds, without the first pass's workarounds. The grid has M7
 straps across every tile and a dense M8 and M9 mesh, estimated at 1.33% of
 drop at 40 um bumps, and sign-off now feeds it from those bumps (spec Section
@@ -81,7 +84,7 @@ Targets against measured results:
 | top level setup WNS at placement, SS | no worse than -55 ps | +21.3 ps | bc52c31, cl-p7 |
 | top level cells | 34,000 planned (limit 1.5 times) | 44,518 at synthesis, 59,033 routed | 6045025; 3246d26, cl-r8 |
 | top level setup after the clock tree, SS | 0 | -90.1 ps (flow), hold +5.2 ps at FF; global route overflow 344 | 3246d26, cl-r8 |
-| top level setup after the clock tree, one corner a session | 0 | -28.3 ps at SS (3 endpoints), hold +6.8 ps at SS and +2.4 ps at FF (placement estimate); global route overflow 0 | f23e664 on cl-r10's placement (b4ed678), cl-r11, `make cluster-cts-timing` |
+| top level setup after the clock tree, one corner a session | 0 | cl-r11: -28.3 ps at SS (3 endpoints), hold +6.8 ps at SS and +2.4 ps at FF, global route overflow 0; cl-r12 (clock wires estimated at M6): -18.9 ps at SS (94 mesh-stop inputs of u_tile4), hold +8.9 and +5.2 ps (placement estimate) | f23e664 and 350a5f0 on cl-r10's placement (b4ed678), `make cluster-cts-timing` |
 | top level slack, routed (sign-off) | 0 | setup -733.1 ps at SS, hold -221.6 ps at FF | 3767c3c, cl-r8, so_cl4 |
 | top level DRC and LVS | clean | 1,489 router markers (sign-off's check); drc 14 of 17 rules fail on 570 of 2,850 windows; lvs 118 shorts | 3767c3c, cl-r8, so_cl4 |
 | channels between tiles, outline | at most 12 um, about 2:1 | 11.872 and 11.880 um, 747.792 x 373.14 um (2.004:1) | 1b181ad, cl-r7, own check-targets |
