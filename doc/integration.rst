@@ -158,13 +158,16 @@ figure                          value                            source
 =============================== ================================ =========================================
 reference, planned              about 960 ps after the port      spec Section 10.3
 ``clk`` registers, mean         959 ps                           run cl-r10, placement parasitics
+``clk`` registers, mean         894 ps (estimate at M6); about   run cl-r12; its clock nets routed
+                                800 ps routed and extracted      and extracted
 ``clk_axi`` registers, mean     938.4 ps                         trial t6 on the placement of cl-r8
 tile, pin to registers          313 to 466 ps                    spec Section 10.3
 spread of the old tree          400 to 1,399 ps at the registers run cl-r8, sign-off run so_cl4
 =============================== ================================ =========================================
 
-The insertion delay at TT and FF is not yet measured, and the tree of run
-cl-r10 has not been extracted.
+The insertion delay at TT and FF is not yet measured. The clock nets of runs
+cl-r11 and cl-r12 have been routed and extracted on their own, but no tree
+has yet been extracted within a fully routed top level.
 
 The port budgets of Section 5 count from the mean clock arrival at the
 registers behind the ports, at every corner, and not from the ``clk`` pin.

@@ -801,18 +801,25 @@ port registers     the register tree, moved up past their leaf buffer    they ar
 
 The spine runs from the port down to the row channel and east along it, one
 BUFx24 every 120 um, which is about the optimum repeater spacing of a clock
-wire on M5 (19 ohm and 0.17 fF per um in the platform's estimate). Each column takes a BUFx12 at its
+wire on M5 (19 ohm and 0.17 fF per um in the platform's estimate). The tree
+is built and aligned on the placement's estimate with every clock wire at
+M6's resistance (12 ohm per um): with M5's, the clock nets of run cl-r11,
+routed and extracted, reached the registers 82 ps earlier than estimated,
+and with M6's 12 ps later. Each column takes a BUFx12 at its
 pin's x, which drives the front-row pin in the channel and the back-row pin
 up across the back-row tile on M7. Each alignment adds BUFx12 delay
 stages of about 32 ps at the slow corner.
 
 The reference follows from the farthest tile. The tile's insertion delay is
 313 to 466 ps at the slow corner (390 ps at its middle), and the spine
-reaches the back-row tile of the east column about 570 ps after the port,
-at about 0.45 ps per um of M5 with its repeaters. That tile's registers
-therefore arrive about 960 ps after the port, and the register tree, whose
-own insertion is 655 to 750 ps, is delayed behind its root buffer to meet
-them. Every other tile pin is delayed to the same point.
+reaches the back-row tile of the east column about 505 ps after the port
+in the estimate at M6 (run cl-r12; 570 ps at M5). That tile's registers
+therefore arrive about 895 ps after the port, and the register tree is
+delayed behind its root buffer to meet them. Every other tile pin is
+delayed to the same point. Routed and extracted, the clock nets of run
+cl-r12 put the tiles' registers 53 ps ahead of to 19 ps behind the top's,
+the back row about 50 ps ahead of the front row, which the estimate does
+not show; the alignment is yet to be corrected on extracted clock routes.
 
 A path between a tile and the top level shares only the port and the two
 root buffers, so almost the whole insertion of about 960 ps is not common
@@ -823,10 +830,12 @@ buffer. A faster feed would need clock wires above M7, which the top level
 does not route (Section 10.2), so the cost is taken in the budgets of
 Section 12.2.
 
-The ``clk_axi`` domain (103 registers and three clock gates, all in the west
-strip) is built by the tree builder below the divider's gate. The builder
+The ``clk_axi`` domain (103 registers and three clock gates, in the west
+strip and in the crossbar strip west of its middle) is built by the tree builder below the divider's gate. The builder
 copies the gate when it splits the gates' and the registers' branches, so
-the copy's loads are moved back onto the gate, behind one BUFx24, and each
+the copy's loads are moved back onto the gate, behind one BUFx24. A branch
+more than 40 um from that buffer is fed by a BUFx12 every 100 um, north
+along the west strip and then east, the last one at the branch, and each
 branch is then delayed to the latest branch's mean. A clock gate with more
 than four loads left unbuffered gets a BUFx12 beside it.
 
