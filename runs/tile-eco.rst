@@ -74,6 +74,12 @@ the flow's functional mode, have +55.6 ps to the merge (1,088 endpoints),
 reads -3.4 ps there against sign-off's +9.1 ps. The same paths after the
 change have not been timed.
 
+``make tile-eco`` from the committed scripts (commit 7c6a051) made the same
+patch again (1,245 cells added, 718 removed), its proof passed, and the
+incremental global route of 3,706 nets ended without overflow (9.1% usage
+overall). Its first round of detailed routing reached half of the tile with
+4,191 markers and was stopped there at the end of this pass.
+
 3 Sign-off run so_eco1
 ======================
 
