@@ -758,12 +758,16 @@ middle. Each stage A register drives its record bit to the eight selects, so
 8 x 169 = 1,352 record signals cross the middle (bit 6 of the record is not
 carried). The order FIFOs, the allocator and the select enables add about as
 many again, and a global route of the cluster placed at a density of 0.55
-counted 2,494 nets across the middle of the strip. Only M2, M4 and M6 run
-east-west for signals there, which gives 1/0.036 + 1/0.048 + 1/0.064 = 64
-tracks per um. The router keeps 75% of them and the supply straps take 13%
-of M6, which leaves about 45 tracks per um, so 79.95 um holds the 2,494 nets
-at 70% of its tracks. The strip is 79.92 um, one row less, so that the core
-is a whole number of rows.
+counted 2,494 nets across the middle of the strip. M2, M4, M6 and M8 run
+east-west for signals there, which gives 1/0.036 + 1/0.048 + 1/0.064 +
+1/0.08 = 76 tracks per um. The global router keeps half of M2's, so that
+the cells' pins stay reachable, and 85% of the others; the supply straps
+take 13% of M6 and 9% of M8. That leaves about 53 tracks per um, so
+79.92 um holds the 2,494 nets at 59% of its tracks. The strip is one row
+less than 80 um, so that the core is a whole number of rows. Signals ran
+on M2 to M7 alone until run cl-r16, where the first round of detailed
+routing on M2 to M8 left about 40% fewer markers than on M2 to M7
+(runs/cluster-closure.rst, Section 12).
 
 A back-row tile reaches its mesh-stop buffers on M7 over its front-row
 neighbour, and a front-row tile reaches the crossbar strip on M7 over its
@@ -849,9 +853,10 @@ The tile has M1 and M2 rails under its rows and M5 and M6 straps. Its supply
 pins are its M6 straps: 25 pairs at a pitch of 5.4 um, each strap 0.288 um
 wide and running from 1.08 to 168.912 um across the tile (VSS at
 y = 1.449 + 5.4k um, VDD 0.384 um above it). The top level repeats the lower
-grid in its strips and channels and carries a mesh on M8 and M9, which hold
-no signals and are therefore dense. The straps of the top level are listed
-below (widths and pitches per net, in um).
+grid in its strips and channels and carries a mesh on M8 and M9. M9 holds
+no signals and is dense; over the strips and channels M8's straps are
+narrow, and signals run on M8 between them. The straps of the top level are
+listed below (widths and pitches per net, in um).
 
 =========== ============================ ======= ======= ====================================
 layer       where                        width   pitch   role

@@ -86,11 +86,12 @@ $(CLUSTER_STAMPS)/route: $(CLUSTER_RESULTS)/4_cts.odb FORCE
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route
 	$(CLUSTER_ORFS) do-route
 
-# Final database and report, the hold ECO one corner a session as in the
-# tile, the GDS with the routed tile merged in, and the extracted timing of
-# both modes at both corners
+# Final database and report, the design rules repaired on extracted
+# parasitics, the hold ECO one corner a session as in the tile, the GDS with
+# the routed tile merged in, and the extracted timing of both modes at both
+# corners
 $(CLUSTER_STAMPS)/gds: $(CLUSTER_RESULTS)/5_route.odb FORCE
-	$(call update_stamp,$(CLUSTER_RESULTS)/5_route.odb $(TILE_GDS) flow/cta_cluster/config.mk flow/cta_cluster/final.tcl constraints/cta_cluster.sdc flow/lib/eco_hold.tcl flow/lib/routed_timing.tcl,$(CLUSTER_SETTINGS))
+	$(call update_stamp,$(CLUSTER_RESULTS)/5_route.odb $(TILE_GDS) flow/cta_cluster/config.mk flow/cta_cluster/final.tcl flow/cta_cluster/eco_drv.tcl constraints/cta_cluster.sdc flow/lib/eco_hold.tcl flow/lib/routed_timing.tcl,$(CLUSTER_SETTINGS))
 
 # The tile's last step stops on setup under 5 ps at the slow corner. The
 # top's GDS is written whatever its setup, which sign-off then judges.
@@ -98,6 +99,8 @@ CLUSTER_ECO_HOLD_STEPS := $(filter-out check_slow,$(TILE_ECO_HOLD_STEPS))
 
 $(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_STAMPS)/gds
 	$(CLUSTER_ORFS) do-finish
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cta_cluster/eco_drv.tcl RUN_LOG_NAME_STEM=6_eco_drv \
+	  ECO_SDC_FILE=$(CURDIR)/constraints/cta_cluster.sdc
 	for step in $(CLUSTER_ECO_HOLD_STEPS); do \
 	  $(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_$$step \
 	    ECO_STEP=$$step ECO_SDC_FILE=$(CURDIR)/constraints/cta_cluster.sdc || exit 1; \

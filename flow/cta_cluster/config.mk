@@ -64,16 +64,16 @@ export TILE_PITCH        = 181.872 147.42
 export TAPCELL_TCL       = $(PROJECT_DIR)/flow/cta_cluster/floorplan.tcl
 export PDN_TCL           = $(PROJECT_DIR)/flow/cta_cluster/pdn.tcl
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MAX_ROUTING_LAYER = M8
 
 # Port buffers are inserted and placed by the floorplan script.
 export DONT_BUFFER_PORTS = 1
 export PORT_BUFFER_CELL  = BUFx4_ASAP7_75t_R
 
 # Supply straps as width, spacing, pitch and offset to the first centre line.
-# M5 and M6 repeat the tile's grid in the strips and channels. M8 and M9 carry
-# no signals, so the mesh is dense: M9 over everything, M8 over the strips
-# and channels. Each M8 strap (VDD 2.95 to 3.45 um, VSS 7.0 to 7.5 um in each
+# M5 and M6 repeat the tile's grid in the strips and channels. M9 carries no
+# signals, so its mesh is dense over everything; M8 has narrow straps over
+# the strips and channels, between which signals run. Each M8 strap (VDD 2.95 to 3.45 um, VSS 7.0 to 7.5 um in each
 # 10.8 um) lies between the M6 pairs (0.37 to 1.04 um in each 5.4 um),
 # because pdngen drops a via stack whose M6 cut would land on the other net's
 # strap. The M8 straps are narrow so that their via stacks block few M6
@@ -128,6 +128,16 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cta_cluster/cts.tcl
 
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/cta_cluster/grt_open.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/cta_cluster/grt_close.tcl
+
+# The stage's own repair at the global router's parasitics is left out.
+# repair_design alone took 7,511 s for 1,512 buffers (run cl-r13g; 6,196 s
+# in cl-r11), each change routed again incrementally, and timing repair then
+# started from -426 ps over 7,712 endpoints at the slow corner alone, where
+# the placement estimate of the same database reads -18.9 ps over 94: the
+# router's estimate puts the registers' clock 118 ps later than extraction
+# does (runs/cluster-closure.rst Sections 10 and 12). Design rules and
+# timing are repaired after routing, on extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS   = 1
 
 # ------------------------------------------------------------------------------

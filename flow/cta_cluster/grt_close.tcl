@@ -6,22 +6,22 @@
 set block [ord::get_db_block]
 
 foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M8"} {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M9"} {
     odb::dbObstruction_destroy $obstruction
   }
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# No guide may stand on M8, where the detailed router has no layer.
+# No guide may stand on M9, where the detailed router has no layer.
 set guides 0
 foreach net [$block getNets] {
   foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] eq "M8"} {
+    if {[[$guide getLayer] getName] eq "M9"} {
       incr guides
     }
   }
 }
 if {$guides > 0} {
-  error "$guides global-route guides on M8"
+  error "$guides global-route guides on M9"
 }

@@ -1,22 +1,31 @@
 # ==============================================================================
 # grt_open.tcl
-# Global-route layers that leave M7 open over the tiles
+# Global-route layers: signals on M2 to M8, the low layers derated
 # ==============================================================================
 
 # The global router blocks the top routing layer over a block whose
-# obstructions reach the layer below it. The tiles obstruct M1 to M6, so with
-# M7 on top every route that crosses a tile is put on a blocked layer. M8 is
-# made the top layer for the global router alone and closed by an obstruction
-# over the die, which keeps every guide on M2 to M7.
+# obstructions reach the layer below it. M9 is made the top layer for the
+# global router alone and closed by an obstruction over the die, which keeps
+# every guide on M2 to M8 and M7 and M8 open over the tiles.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
-set m8    [[ord::get_db_tech] findLayer M8]
+set m9    [[ord::get_db_tech] findLayer M9]
 
-odb::dbObstruction_create $block $m8 [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-set_routing_layers -signal M2-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M7
+odb::dbObstruction_create $block $m9 [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M9 \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The platform derates every layer by 25%, with which run cl-r7 kept 838 of
-# overflow in the crossbar strip after five rounds of rip-up. 15% is used.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M7 0.15
+# With M2 to M7 all derated by 15%, detailed routing of runs cl-r11d and
+# cl-r13 left 42,027 and 44,692 markers after its first round, two thirds
+# of them on M2 and M3 at the cells' pins. M8 between the strips' supply
+# straps takes the crossbar's long runs, and M2 and M3 keep room for pin
+# access (run cl-r16, runs/cluster-closure.rst Section 12).
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# The platform gives M8 no resistance; the extraction rules' value is used
+# for the estimates of the wires on it.
+set_layer_rc -layer M8 -resistance 8.4e-3
 
 source $::env(PROJECT_DIR)/flow/cta_cluster/legalize.tcl

@@ -1,0 +1,117 @@
+# ==============================================================================
+# eco_drv.tcl
+# Design-rule repair of the routed top on extracted parasitics
+# ==============================================================================
+
+# The route stage leaves out the repair at the global router's parasitics
+# (config.mk), so slew and capacitance are repaired here, at the slow
+# corner, on the parasitics that the final report extracted. Only the new
+# and resized cells move, and only the nets on their pins are routed again.
+# The hold steps that follow extract the database again.
+
+set results $::env(RESULTS_DIR)
+set report  $::env(REPORTS_DIR)/6_eco_drv.txt
+
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $results/6_final.odb
+read_spef $results/6_final.spef
+
+# The routed nets keep their extracted parasitics. The nets that the repair
+# splits are estimated with the platform's wire resistance and capacitance,
+# without which it sees no gain in a buffer and only resizes (run drv-t1:
+# 218 cells resized, no buffer, for 2,006 slew misses).
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Timed in sign-off's functional mode, with scan_en held low
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc violators {} {
+  set slew [sta::max_slew_violation_count]
+  set cap  [sta::max_capacitance_violation_count]
+  return [list $slew $cap]
+}
+
+set block [ord::get_db_block]
+lassign [violators] slew_before cap_before
+
+# Cells and masters before the repair, to find what it adds and resizes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_design -verbose
+
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend moved $inst
+  }
+}
+
+# Only the new and resized cells are legalized, the rest stay where they
+# are routed.
+set moving [dict create]
+foreach inst $moved {
+  dict set moving $inst 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The nets on their pins lose their old wires.
+set touched [dict create]
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drv_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Extraction drops the router's patches from the wires, so the database and
+# the DEF are written ahead of it.
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+lassign [violators] slew_after cap_after
+
+set channel [open $report w]
+puts $channel [format "design rules at SS on extracted parasitics: slew %d pins before, %d after; capacitance %d before, %d after; %d cells added or resized, %d nets routed again" \
+  $slew_before $slew_after $cap_before $cap_after [llength $moved] [dict size $touched]]
+close $channel
+puts [exec cat $report]
