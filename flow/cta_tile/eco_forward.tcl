@@ -257,6 +257,11 @@ if {$step eq "patch"} {
       lappend locked $inst
     }
   }
+  # Packed against each other, the new cells left 488 of run eco-t1's 660
+  # router markers after six rounds in one area of 20 by 10 um beside the east
+  # SRAMs' pins, most of them end-of-line keep-outs and shorts on M2. Two
+  # sites of padding on each side give their pins room (run eco-t2).
+  set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 2 -right 2
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
