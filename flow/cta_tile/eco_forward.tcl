@@ -418,6 +418,10 @@ if {$step eq "close"} {
   set tried {}
   for {set pass 0} {$pass < 20} {incr pass} {
     set swapped 0
+    # The paths are read in full before any swap, because a swap leaves the
+    # path objects of the query stale (run eco-t2 stopped on signal 11 in
+    # PathExpanded::expand when they were read after one).
+    set candidates {}
     foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
                     -slack_max $setup_margin] {
       set best ""
@@ -436,7 +440,11 @@ if {$step eq "close"} {
         }
         set previous $arrival
       }
-      if {$best eq ""} continue
+      if {$best ne "" && [lsearch -exact $candidates $best] < 0} {
+        lappend candidates $best
+      }
+    }
+    foreach best $candidates {
       set twin [faster_twin [[$best getMaster] getName]]
       if {[string match *_SL [$twin getName]] && $slvt + 1 > $slvt_limit * $cells} continue
       lappend tried $best
