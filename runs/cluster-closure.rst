@@ -294,3 +294,89 @@ front-row tile on M7) arrive 50 ps ahead of the front row in the
 extraction, which the estimate does not show; aligning on extracted clock
 routes (Section 10) is still the next step.
 
+
+12 Detailed routing: layers, derating and grid density
+======================================================
+
+The tree database of cl-r12 (commit 350a5f0) was routed in scratch runs,
+each with a global route without the stage's repair and detailed routing on
+8 threads, to find why the first round of detailed routing leaves over
+40,000 markers (Section 9). The cells are not dense there: no 15 um square
+of the top holds more than 43% cells, and the densest squares all lie in
+the middle of the crossbar strip (x 225 to 480 um), where the homes' FIFOs
+still sit as in cl-r8 (Section 3). The markers of the first round lay mostly
+on M2 and M3 at the cells' pins.
+
+======= ============ ============================ ========== ====================== ============
+run     signals      global-route derating        strips'    first round: markers   markers at
+                                                  M5, M6     at 20%, 50%, 80%       its end
+======= ============ ============================ ========== ====================== ============
+cl-r13  M2 to M7     15% on every layer           5.4 um     11,920 23,127 30,797   44,692
+cl-r14  M2 to M7     M2 55%, M3 40%, M4 20%,      5.4 um     --                     --
+                     M5 to M7 15%
+cl-r15  M2 to M8     15% on every layer           5.4 um     10,211 20,921 27,741   41,022
+cl-r16  M2 to M8     M2 50%, M3 35%, M4 to M8 15% 5.4 um     6,852 13,887 17,409    27,602
+cl-r17  M2 to M8     as cl-r16                    10.8 um    4,682 9,957 13,409     22,807
+======= ============ ============================ ========== ====================== ============
+
+Run cl-r14's global route still overflowed after 19 of its 30 rounds of
+rip-up and was stopped: with M7 on top, the middle of the strip has no room
+to move M2 and M3 wires to. Every other global route ended without
+overflow. With M8 open to signals between the strips' narrow M8 straps
+(0.5 um at 10.8 um, spec Section 11.1), the router put 8.8 to 9.5% of its
+demand there, and the M2 and M3 derating then fitted (cl-r16, usage below).
+In cl-r16's first round the end-of-line keep-outs on M2 fell from 9,837
+(cl-r13) to 4,737 and the shorts on M2 from 5,543 to 1,286; M8 brought
+about 1,800 markers of its own (761 spacings, 515 shorts and 481 minimum
+steps beside the straps), and M7 423 rectangle-only markers. Its second
+round was stopped early to free memory for the landing checks, so how the
+rounds converge on M2 to M8 is not yet known. The flow now routes
+on M2 to M8 with cl-r16's derating (commit 14bb7f8).
+
+====== ======= ======= ======= ======= ======= ======= ======= ============
+run    M2      M3      M4      M5      M6      M7      M8      wire length
+====== ======= ======= ======= ======= ======= ======= ======= ============
+cl-r13 24.4%   21.4%   25.8%   16.6%   19.8%   14.2%   --      2.244e6 um
+cl-r15 21.6%   19.1%   21.7%   12.7%   20.7%   13.4%   8.8%    2.115e6 um
+cl-r16 24.8%   22.5%   25.5%   16.7%   24.7%   16.2%   9.5%    2.194e6 um
+cl-r17 24.7%   22.3%   25.8%   15.9%   23.7%   15.3%   8.4%    2.177e6 um
+====== ======= ======= ======= ======= ======= ======= ======= ============
+
+Usage is of each layer's derated capacity, so cl-r16's M2 and M3 figures
+are of half and 65% of the tracks. Run cl-r17 (cl-r16's routing settings, with a scratch script for the grid)
+rebuilt the grid on the same database with the strips' and channels' M5 and M6 straps at the platform's
+10.8 um pitch in place of the tile's 5.4 um, which halves the via stacks
+from the M2 rails to M5. Its first round ended at 22,807 markers against
+cl-r16's 27,602 (end-of-line keep-outs on M4 1,258 against 1,765, on M3 470
+against 635), in 57 minutes against 67. Its second round ended at 5,236 markers after
+51 minutes, 1,249 of them spacings on M8 beside the supply straps, 789
+end-of-line keep-outs on M2 and 488 on M4, and 474 spacings on M1; its third
+round stood at 4,602 at 40% when this record was written. The grid's drop
+with the sparser straps has not been estimated, and the change is not in
+the flow.
+
+The stage's own repair at the global router's parasitics was measured on
+the same database with the slow corner alone (cl-r13g): repair_design found
+1,605 slew misses and took 7,511 s for 329 resized cells and 1,512 buffers
+in 1,313 nets, every change routed again incrementally (cl-r11: 6,196 s).
+Timing repair then started from -426.2 ps over 7,712 endpoints (TNS
+-155.3 ns, worst at u_cfg_net.tile_error[0]), where the placement estimate
+of the same database reads -18.9 ps over 94 (Section 11); the router's
+estimate puts the registers' clock 118 ps later than extraction (Section
+10). It was stopped. Repairing the design rules once more after the tree at
+30% slew and 20% capacitance margin on the placement estimate (cl-r13m: 771
+buffers in 595 nets) did not spare that repair: by the 23,000th net it had
+inserted 448 buffers against cl-r13g's 287, and it was stopped. The route
+stage therefore leaves the repair out (``SKIP_INCREMENTAL_REPAIR``), and the
+final stage repairs the design rules on extracted parasitics
+(``flow/cta_cluster/eco_drv.tcl``) ahead of the hold ECO. On a copy of
+cl-r8's routed top that step found 2,006 slew misses at SS; without the
+platform's wire resistance and capacitance loaded it only resized 218 cells
+(drv-t1), and with them it also inserted 1,056 buffers in 1,823 nets
+(drv-t2). Its incremental global route was still running after 30 minutes
+and was stopped, so the count after the step is not known.
+
+The heat map of the router's congestion, saved from the global-route
+databases of cl-r8 and cl-r13 without the router's data in the session
+(GUI-0066), showed the same red middle of the strip in both and is not
+committed as a congestion map.

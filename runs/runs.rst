@@ -35,6 +35,7 @@ tile-r4 cta_tile GDS      +9.3     0          -6.2      0        0      47,123 7
 tile-r5 cta_tile ECO      +8.1     0          +1.0      0        0      47,208 7,261      a2388c8
 tile-r6 cta_tile ECO      +9.1     0          +7.0      0        0      47,275 7,267      c1bcc07
 tile-r7 cta_tile ECO      +9.1     0          +7.0      0        0      47,275 7,267      a3cdf13
+eco-t2  cta_tile ECO      -616.0   --         +4.9      0        0      --     --         406360f
 cl-r3   cluster  cts      -284.7   -57,437    -367.0    45,923   --     52,474 8,524      before cc580c9
 cl-r4   cluster  cts      -326.7   -40,817    -375.2    46,877   --     52,405 8,511      cc580c9
 cl-r7   cluster  cts      -101.3   -120.8     +6.0      548      --     58,807 --         1b181ad
@@ -51,6 +52,11 @@ cl-r11  cluster  cts, 1c  -28.3    -34        +2.4      --       --     58,003 8
 cl-r11  cluster  grt      --       --         --        0        --     --     --         f23e664
 cl-r11d cluster  route    --       --         --        0        42,027 58,003 8,864      f23e664
 cl-r12  cluster  cts, 1c  -18.9    -580       +5.2      --       --     --     --         350a5f0
+cl-r13g cluster  grt, 1c  -426.2   -155,324   --        0        --     --     --         fbc3f05
+cl-r13  cluster  route    --       --         --        0        44,692 --     --         fbc3f05
+cl-r15  cluster  route    --       --         --        0        41,022 --     --         before 14bb7f8
+cl-r16  cluster  route    --       --         --        0        27,602 --     --         14bb7f8
+cl-r17  cluster  route    --       --         --        0        22,807 --     --         14bb7f8 (grid)
 ======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
 
 From the clock tree on, overflow is the global router's, DRC is the
@@ -61,6 +67,8 @@ tile-r5 is tile-r4 after the hold ECO stage, also by sign-off. Runs tile-r6
 and tile-r7 have the outline of RTL freeze (170 x 135.54 um) and their
 figures are sign-off's; tile-r6 failed only the slew limit, which the ECO
 stage of tile-r7 mended, and tile-r7 passed (runs so_tile3 and so_tile4).
+Run eco-t2 is the forwarding change on tile-r7, with the flow's extracted
+figures (``tile-eco.rst`` Sections 4 and 5).
 Runs tile-c1 and tile-c2 stopped in repair (see ``tile-route.rst``). The
 cluster's cl-r3 and cl-r4 rows are after the clock tree without repair, with
 the overflow of an unfinished global route (see ``cluster-route.rst``). Runs cl-r7 and cl-r8
@@ -85,7 +93,14 @@ running at the end of this pass. Run cl-r11d is a copy of cl-r11's tree
 routed without the global-route stage's repair, stopped in the second round
 of detailed routing; its DRC figure is the first round's markers. Run
 cl-r12 rebuilt the tree on cl-r10's placement with the clock wires
-estimated at M6.
+estimated at M6. Runs cl-r13 to cl-r17 route cl-r12's tree database with
+different layers, derating and grid (``cluster-closure.rst`` Section 12);
+their DRC figure is the markers after the first round of detailed routing,
+each stopped after it. The cl-r13g row is cl-r12's database after global
+routing with the stage's repair, timed by that repair at the slow corner
+alone on the global router's parasitics (1,512 buffers added first); it was
+stopped in timing repair. Run cl-r14 overflowed in global routing and was
+stopped there.
 
 Area is standard-cell area without taps; in the tile the four SRAMs add
 6,224 um2, and the cluster's cells are counted without its eight tiles.

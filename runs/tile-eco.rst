@@ -90,3 +90,87 @@ passed; the bench printed ``same_chunk_stalls`` 0 and 1,992 requests per
 while the outline goal could not be measured without a layout. Every check
 of the layout, timing, decks, frozen, equiv, rtl, structure and crossings
 failed for want of the ECO's ``6_final.odb``.
+
+4 Detailed routing of the patch: runs eco-t1 and eco-t2
+=======================================================
+
+``make tile-eco`` (commit 14bb7f8's scripts, 4 threads) ran run eco-t1's
+patch to detailed routing again. Its rounds ended at the marker counts below
+and it was stopped in the tenth round at 434. From the sixth round on, 70 to
+87% of the markers lay in one area of 20 by 10 um (x 110 to 130 um, y 100 to
+110 um) beside the east SRAMs' pins, where the new cells had been legalized
+against each other: end-of-line keep-outs and shorts on M2 at their pins.
+Each round there took about 20 minutes on what was effectively one thread.
+
+Run eco-t2 is the same patch with two sites of padding on each side of every
+new cell before legalization (commit a12a62b); its new cells moved 1,921 um
+in all (eco-t1: 1,330 um), at most 5.7 um, and 801 of the 1,245 stayed in
+the reserve bands (eco-t1: 746).
+
+====== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+run    0      1     2     3     4     5     6     7     8     9     10    11
+====== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+eco-t1 12,968 2,609 1,991 1,039 780   660   553   493   448   --    --    --
+eco-t2 11,572 1,723 1,431 491   173   106   33    13    6     5     5     0
+====== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Markers at the end of each round of detailed routing. Run eco-t2 ended
+without markers after twelve rounds in 79 minutes on 4 threads, shared with
+the top level's runs, and its antenna check found no violation. Its routed
+database was moved into ``build/cta_tile_eco``, where the stage's later
+steps (extraction, the SRAM paths, closing, checks) and the GDS ran by the
+Makefile's own commands.
+
+5 Run eco-t2 after routing
+==========================
+
+Run eco-t2's routed database went through the stage's later steps in
+``build/cta_tile_eco``: extraction at SS, TT and FF, the frozen tile's SRAM
+paths, the closing swaps (commit 406360f, after the first attempt stopped on
+signal 11, see the commit), the checks at SS and FF, and the GDS. All
+figures are the flow's, on extracted parasitics in the functional mode, one
+corner a session.
+
+============================== ================ ================
+figure                         frozen (tile-r7) eco-t2
+============================== ================ ================
+setup at SS                    -3.4 ps          -616.0 ps
+hold at SS, FF                 +17.1 ps, --     +17.1 ps, +4.9 ps
+setup at FF                    --               +93.7 ps
+SRAM to merge (1,088)          +55.6 ps         -122.8 ps
+SRAM to compare (32)           +99.3 ps         -389.6 ps
+SRAM to capture (512)          +594.0 ps        +316.2 ps
+closing swaps                  --               290; SLVT 358 of 47,801 cells
+                                                (0.75%)
+router markers                 0                0
+============================== ================ ================
+
+The worst path (report of ``build/exp/eco_t2/path``) starts at the new
+forward-select register u_home.stage1_forward[1], which drives the bypass
+muxes of the whole row through a chain of three buffers left from the
+frozen tile's placement repair (place7113, place7112, place7111, with 50,
+121 and 110 loads and slews of 208 to 243 ps): 677 ps from the register's
+clock pin to the first mux. The byte compare after the mux (XNOR, then
+OR4, OR4, OR3, AO32, NAND2, AO221, NOR3, all x1) takes another 752 ps, its
+NAND2 driving 20 fF at 288 ps of slew. The closing step only swaps the
+threshold voltage of the change's own cells on paths under the margin, so
+it could not reach the select's buffer tree or size the compare chain; the
+patch needs its select buffered by fanout and its compare cells sized
+before it can meet the period. The share of SLVT (0.75%) leaves room.
+
+6 Sign-off run so_eco2
+======================
+
+``signoff run signoff/cta_tile_eco.toml -j 8`` on run eco-t2 (commit
+406360f, 34 minutes) gave SIGNOFF FAIL with no failure outside the
+pending rows but these: setup at SS -616.0 ps over 97 of 20,052 endpoints
+(TNS -13.04 ns) and at TT -151.3 ps over 7, on the path of Section 5; slew
+over 320 ps at 676 pins at SS (452 at TT, 438 at FF, worst 659 ps at
+_49703_/B2) in both modes; no row for cta_tile_eco in runs/signoff.csv; and
+the ``[frozen]`` exception ``FILLER*``, which matched no change and was
+taken out of the configuration; ``--only frozen`` then passed (7 of 7). Every other check passed on the routed
+change: lock, design, bench, coverage, mutants, size, gatesim, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, antenna, power, ir,
+drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and the
+goals (the outline's area and no same-chunk stall), each failing only on its
+own pending row, which was then removed.

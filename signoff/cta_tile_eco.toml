@@ -18,9 +18,10 @@ gds   = "build/cta_tile_eco/results/asap7/cta_tile/base/6_final.gds"
 # The change replaces logic beside the SRAMs inside the outline. Ports, pins,
 # their order, the outline, the clock tree and the place of every cell that
 # stays are as signed off. The netlist and its logic change by design, so
-# they are not kept. The exceptions to placement are the fillers, which are
-# placed again after routing, and the cells of the replaced logic that no
-# endpoint reads any more, which the change removes.
+# they are not kept. The exceptions to placement are the cells of the
+# replaced logic that no endpoint reads any more, which the change removes.
+# The fillers, placed again after routing, were listed too until sign-off
+# run so_eco2 found that name matching no change.
 # The removed cells below are the patch's own list, which the ECO stage
 # writes as 6_eco_forward_cells.txt; copied from the patch of run eco-t1
 # (build/cta_tile_eco/cones/final.tcl) and to be copied again whenever the
@@ -29,7 +30,7 @@ gds   = "build/cta_tile_eco/results/asap7/cta_tile/base/6_final.gds"
 start  = "build/cta_tile/results/asap7/cta_tile/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "FILLER*", "_37366_", "_38289_", "_41954_", "_45439_", "_56024_", "_56025_", "_56028_", "_56029_",
+  "_37366_", "_38289_", "_41954_", "_45439_", "_56024_", "_56025_", "_56028_", "_56029_",
   "_56033_", "_56034_", "_56035_", "_56036_", "_56037_", "_56038_", "_56039_", "_56041_", "_56042_",
   "_56043_", "_56044_", "_56045_", "_56047_", "_56049_", "_56050_", "_56054_", "_56055_", "_56056_",
   "_56057_", "_56059_", "_56061_", "_56063_", "_56064_", "_56065_", "_56066_", "_56067_", "_56068_",
@@ -111,7 +112,7 @@ except = [
   "place6890", "place6891", "place6910", "place6919", "place6921", "place6923", "place7410",
   "place7413", "place7418", "place7419"
 ]
-reason = "the forwarding change replaces the row select, compare and stall logic of the home (spec Section 9); the fillers are placed again after routing, and the removed cells are the old logic that no endpoint reads any more"
+reason = "the forwarding change replaces the row select, compare and stall logic of the home (spec Section 9); the removed cells are the old logic that no endpoint reads any more"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -44,7 +44,17 @@ hold at SS and FF; the flow's own two-corner figures mix the corners for
 82 ps earlier at the registers than the M5 wire estimate that aligned them,
 so the tree now uses M6's (run cl-r12: -18.9 ps at SS, all at mesh-stop
 inputs of one back-row tile). Global routing now ends with no overflow
-after its stock rounds, without the first pass's workarounds. The grid has M7
+after its stock rounds, without the first pass's workarounds. Detailed
+routing of the top is the open problem: its first round left 41,000 to
+45,000 markers, most at the cells' pins on M2 and M3. Opening M8 to signals
+between the strips' supply straps and derating M2 and M3 in the global
+router brought that to 27,602 (run cl-r16, commit 14bb7f8), and halving the
+strips' M5 and M6 straps brought it to 22,807 and
+the second round to 5,236 (run cl-r17, not yet in the flow); no route of
+the top with these settings has been run to its end (runs/cluster-closure.rst, Section 12). The route
+stage no longer repairs at the global router's parasitics (over two hours,
+and misled by its clock estimate); the final stage repairs design rules on
+extracted parasitics instead. The grid has M7
 straps across every tile and a dense M8 and M9 mesh, estimated at 1.33% of
 drop at 40 um bumps, and sign-off now feeds it from those bumps (spec Section
 11). The scan hops are local, and with the new sign-off configuration equiv
@@ -53,8 +63,12 @@ column made timing and overflow worse and was taken out again. The
 forwarding change is specified, modelled, reviewed and patched (spec Section
 9, doc/design_review.rst Section 5), its testbench is in (frozen design: 11
 stall cycles in the same-chunk trials, forwarding: 0), and its physical ECO
-on the routed tile is patched, proved and globally routed, with detailed
-routing still to finish (runs/tile-eco.rst). `make handoff` writes the views for chip
+on the routed tile is patched, proved and routed without markers (run
+eco-t2), but misses setup by 616 ps at SS: the new forward select drives the
+row's bypass muxes through three buffers of the frozen tile, and the byte
+compare after them is not sized. Its sign-off (run so_eco2) passes every
+other check, DRC and LVS included, and fails on that setup, on slew at 676
+pins and on its unrecorded figures (runs/tile-eco.rst, Sections 5 and 6). `make handoff` writes the views for chip
 integration (doc/integration.rst).
 
 ![Routed cluster](runs/cta_cluster_route.png)
@@ -91,11 +105,22 @@ Targets against measured results:
 | record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | 3246d26, cl-r8, own check-record-latency on the routed top |
 | scan chains | every flop on a chain | tile 4 x 2,346; cluster 16 of 5,287 to 5,288, all shift | 3767c3c, tile-r7 and cl-r8, own check-scan-shift |
 | mesh-stop, AXI, status budgets | 722 ps, 1,000 ps, 556 ps | output setup -144.4 ps at SS (ms6_req_data[32]), output hold -128.7 ps at FF; clk_axi port skew 229.4 ps (limit 111.1) | 3767c3c, cl-r8, so_cl4 |
-| stall-free forwarding change | no stall cycle | specified, model passes (16.6M states), 17 of 17 home cases on the patched RTL; same-chunk trials of the bench: 11 stall cycles frozen, 0 with forwarding; physical ECO patched (1,245 cells added, 718 removed), proved equal to the patched synthesis and globally routed without overflow, detailed routing not finished | e8a683b, `make model`, `make test-home-eco`; 36145a4, bench `+test=hot_line`; 9ec8fd9, eco-t1 (runs/tile-eco.rst) |
+| stall-free forwarding change | no stall cycle | specified, model passes (16.6M states), 17 of 17 home cases on the patched RTL; same-chunk trials of the bench: 11 stall cycles frozen, 0 with forwarding; physical ECO patched (1,245 cells added, 718 removed), proved equal to the patched synthesis, routed with 0 markers; setup -616.0 ps at SS (flow, extracted), SRAM to compare -389.6 ps, hold +17.1 and +4.9 ps | e8a683b, `make model`, `make test-home-eco`; 36145a4, bench `+test=hot_line`; 406360f, eco-t2 (runs/tile-eco.rst) |
 
 The tile figures marked sign-off come from `signoff run signoff/cta_tile.toml`
 on the routed tile after its hold ECO (runs/tile-route.rst, runs/signoff.csv). Figures of the
 own checks come from the scripts in `scripts/checks/` (doc/checks.rst).
+
+## Release
+
+Release 1.0 has not been made: neither level of the forwarding change, nor
+the frozen top level, is signed off. Closed: the RTL and its verification at
+both levels, the frozen tile (SIGNOFF PASS), the forwarding change's
+specification, model, review, testbench and patch, and the hand-off and
+integration notes. Open: detailed routing of the top level to the end and
+its sign-off classes (`signoff/pending`), the forwarding change's setup at
+SS, the sign-off of the change at both levels, and one `make signoff` from a
+clean checkout.
 
 ## Documents
 
@@ -114,7 +139,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, and rumur for the models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (also `.ci/run`), in four lanes: bench and coverage at both levels, home cases, the mutant draws of both levels, tile placement and its checks beside the top's netlist, early sign-off at both levels (31 minutes for a clean clone at 4c54559, the tile's synthesis and placement taking 21.6 of them) |
+| `make ci` | the landing checks (also `.ci/run`), in four lanes: bench and coverage at both levels, home cases, the mutant draws of both levels, tile placement and its checks beside the top's netlist, early sign-off at both levels (29 minutes for a clean clone at 9ec8fd9, the tile's synthesis and placement taking about 22 of them; 34 minutes at a12a62b beside three routing runs) |
 | `make tile-place` | tile synthesis, floorplan and placement in `build/cta_tile` |
 | `make tile-check`, `make tile-flow-check` | floorplan and scan targets; constraints, macros and supplies of the placed tile |
 | `make tile-gds`, `make tile-views` | tile through routing to GDS, and its views for the top (LEF, Liberty, netlist, SPEF) |
