@@ -328,10 +328,9 @@ demand there, and the M2 and M3 derating then fitted (cl-r16, usage below).
 In cl-r16's first round the end-of-line keep-outs on M2 fell from 9,837
 (cl-r13) to 4,737 and the shorts on M2 from 5,543 to 1,286; M8 brought
 about 1,800 markers of its own (761 spacings, 515 shorts and 481 minimum
-steps beside the straps), and M7 423 rectangle-only markers. Its second
-round was stopped early to free memory for the landing checks, so how the
-rounds converge on M2 to M8 is not yet known. The flow now routes
-on M2 to M8 with cl-r16's derating (commit 14bb7f8).
+steps), and M7 423 rectangle-only markers. Its second round was stopped
+early to free memory for other runs. The flow now routes on M2 to M8 with
+cl-r16's derating (commit 14bb7f8).
 
 ====== ======= ======= ======= ======= ======= ======= ======= ============
 run    M2      M3      M4      M5      M6      M7      M8      wire length
@@ -343,13 +342,14 @@ cl-r17 24.7%   22.3%   25.8%   15.9%   23.7%   15.3%   8.4%    2.177e6 um
 ====== ======= ======= ======= ======= ======= ======= ======= ============
 
 Usage is of each layer's derated capacity, so cl-r16's M2 and M3 figures
-are of half and 65% of the tracks. Run cl-r17 (cl-r16's routing settings, with a scratch script for the grid)
-rebuilt the grid on the same database with the strips' and channels' M5 and M6 straps at the platform's
-10.8 um pitch in place of the tile's 5.4 um, which halves the via stacks
-from the M2 rails to M5. Its first round ended at 22,807 markers against
-cl-r16's 27,602 (end-of-line keep-outs on M4 1,258 against 1,765, on M3 470
-against 635), in 57 minutes against 67. Its second round ended at 5,236 markers after
-51 minutes, 1,249 of them spacings on M8 beside the supply straps, 789
+are of half and 65% of the tracks. Run cl-r17 (cl-r16's routing settings,
+with a scratch script for the grid) rebuilt the grid on the same database
+with the strips' and channels' M5 and M6 straps at the platform's 10.8 um
+pitch in place of the tile's 5.4 um, which halves the via stacks from the
+M2 rails to M5. Its first round ended at 22,807 markers against cl-r16's
+27,602 (end-of-line keep-outs on M4 1,258 against 1,765, on M3 470 against
+635), in 57 minutes against 67. Its second round ended at 5,236 markers
+after 51 minutes, 1,249 of them spacings on M8, 789
 end-of-line keep-outs on M2 and 488 on M4, and 474 spacings on M1; its third
 round stood at 4,602 at 40% when this record was written. The grid's drop
 with the sparser straps has not been estimated, and the change is not in

@@ -94,11 +94,11 @@ failed for want of the ECO's ``6_final.odb``.
 4 Detailed routing of the patch: runs eco-t1 and eco-t2
 =======================================================
 
-``make tile-eco`` (commit 14bb7f8's scripts, 4 threads) ran run eco-t1's
+``make tile-eco`` (commit fbc3f05's scripts, 4 threads) ran run eco-t1's
 patch to detailed routing again. Its rounds ended at the marker counts below
-and it was stopped in the tenth round at 434. From the sixth round on, 70 to
-87% of the markers lay in one area of 20 by 10 um (x 110 to 130 um, y 100 to
-110 um) beside the east SRAMs' pins, where the new cells had been legalized
+and it was stopped in the tenth round at 434. After the sixth and the ninth
+rounds, 74% and 75% of the markers lay in one area of 20 by 10 um (x 110 to
+130 um, y 100 to 110 um) beside the east SRAMs' pins, where the new cells had been legalized
 against each other: end-of-line keep-outs and shorts on M2 at their pins.
 Each round there took about 20 minutes on what was effectively one thread.
 
