@@ -100,7 +100,7 @@ Targets against measured results:
 | top level setup after the clock tree, SS | 0 | -90.1 ps (flow), hold +5.2 ps at FF; global route overflow 344 | 3246d26, cl-r8 |
 | top level setup after the clock tree, one corner a session | 0 | cl-r11: -28.3 ps at SS (3 endpoints), hold +6.8 ps at SS and +2.4 ps at FF, global route overflow 0; cl-r12 (clock wires estimated at M6): -18.9 ps at SS (94 mesh-stop inputs of u_tile4), hold +8.9 and +5.2 ps (placement estimate) | f23e664 and 350a5f0 on cl-r10's placement (b4ed678), `make cluster-cts-timing` |
 | top level slack, routed (sign-off) | 0 | setup -733.1 ps at SS, hold -221.6 ps at FF | 3767c3c, cl-r8, so_cl4 |
-| top level DRC and LVS | clean | 1,489 router markers (sign-off's check); drc 14 of 17 rules fail on 570 of 2,850 windows; lvs 118 shorts | 3767c3c, cl-r8, so_cl4 |
+| top level DRC and LVS | clean | 1,489 router markers (sign-off's check); drc 14 of 17 rules fail on 570 of 2,850 windows; lvs 118 shorts; new layers, not routed to the end: 27,602 markers after the first round of detailed routing, and 5,236 after the second with the strips' straps halved | 3767c3c, cl-r8, so_cl4; 14bb7f8, cl-r16 and cl-r17 on cl-r12's tree |
 | channels between tiles, outline | at most 12 um, about 2:1 | 11.872 and 11.880 um, 747.792 x 373.14 um (2.004:1) | 1b181ad, cl-r7, own check-targets |
 | record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | 3246d26, cl-r8, own check-record-latency on the routed top |
 | scan chains | every flop on a chain | tile 4 x 2,346; cluster 16 of 5,287 to 5,288, all shift | 3767c3c, tile-r7 and cl-r8, own check-scan-shift |
