@@ -259,9 +259,9 @@ tile power                      27.5 mW (39 mA) each, SRAMs at 1.5 mW         si
 top-level cells                 31.0 mW                                       sign-off run so_cl4 on cl-r8
 static drop, limit              3%: 1% in the tile, 2% in the top level       spec Section 11.4
 tile drop                       0.22%                                         sign-off run so_tile5 on tile-r7
-top drop, current grid          1.33% worst cell, 1.28% at a tile             run cl-pdn2
+top drop, current grid          1.36% worst cell, 1.29% at a tile             run cl-pdn5 (estimate)
 top drop, old grid              13.1% (fails)                                 sign-off run so_cl4 on cl-r8
-both levels, current grid       1.55%                                         spec Section 11.4
+both levels, current grid       1.58%                                         spec Section 11.4
 =============================== ============================================= =====================================
 
 The drops of the two levels add, so the 3% is shared between them. The

@@ -762,8 +762,8 @@ counted 2,494 nets across the middle of the strip. M2, M4, M6 and M8 run
 east-west for signals there, which gives 1/0.036 + 1/0.048 + 1/0.064 +
 1/0.08 = 76 tracks per um. The global router keeps half of M2's, so that
 the cells' pins stay reachable, and 85% of the others; the supply straps
-take 13% of M6 and 9% of M8. That leaves about 53 tracks per um, so
-79.92 um holds the 2,494 nets at 59% of its tracks. The strip is one row
+take 7% of M6 and 9% of M8. That leaves about 54 tracks per um, so
+79.92 um holds the 2,494 nets at 58% of its tracks. The strip is one row
 less than 80 um, so that the core is a whole number of rows. Signals ran
 on M2 to M7 alone until run cl-r16, where the first round of detailed
 routing on M2 to M8 left about 40% fewer markers than on M2 to M7
@@ -852,18 +852,19 @@ than four loads left unbuffered gets a BUFx12 beside it.
 The tile has M1 and M2 rails under its rows and M5 and M6 straps. Its supply
 pins are its M6 straps: 25 pairs at a pitch of 5.4 um, each strap 0.288 um
 wide and running from 1.08 to 168.912 um across the tile (VSS at
-y = 1.449 + 5.4k um, VDD 0.384 um above it). The top level repeats the lower
-grid in its strips and channels and carries a mesh on M8 and M9. M9 holds
-no signals and is dense; over the strips and channels M8's straps are
-narrow, and signals run on M8 between them. The straps of the top level are
-listed below (widths and pitches per net, in um).
+y = 1.449 + 5.4k um, VDD 0.384 um above it). The top level repeats the
+tile's rails and M5 straps in its strips and channels, keeps every second
+M6 pair there, and carries a mesh on M8 and M9. M9 holds no signals and is
+dense; over the strips and channels M8's straps are narrow, and signals run
+on M8 between them. Over the tiles M8 carries no signals. The straps of the
+top level are listed below (widths and pitches per net, in um).
 
 =========== ============================ ======= ======= ====================================
 layer       where                        width   pitch   role
 =========== ============================ ======= ======= ====================================
 M1, M2      strips and channels          0.018   0.54    rails under the rows
-M5, M6      strips and channels          0.12,   5.4     as in the tile
-                                         0.288
+M5          strips and channels          0.12    5.4     as in the tile
+M6          strips and channels          0.288   10.8    every second pair of the tile's
 M7          over each tile, 9 pairs      0.544   20.8    from the tile's M6 pins to M8
 M8          over each tile               1.6     5.4     mesh, no via below M7
 M8          strips and channels          0.5     10.8    mesh, via stacks down to M5
@@ -877,6 +878,21 @@ stacks block about as many M6 tracks of the crossbar strip as a pair of
 1.2 um straps at 21.6 um would. VDD leads, so that the south strip holds one
 strap of each net. Over a tile the tile grid's M8 replaces the strips' M8,
 and no via stands outside a strap.
+
+The M6 pairs stand at 10.8 um in the strips and channels, where the tile
+has them at 5.4 um, so that the crossbar strip keeps more M6 tracks. The
+drop of the top level's cells rises little with that: 9.51 mV (1.36%)
+against 9.32 mV (1.33%; run cl-pdn2) at the worst cell (run cl-pdn5, Section 11.4). M5
+stays at 5.4 um: with its straps at 10.8 um as well, the clock delay
+buffers beside tile 5, which stand in one place, drop 14.35 mV (2.05%;
+run cl-pdn4), over the top level's share.
+
+Over a tile the M8 straps are 1.6 um wide, 1.0 um apart and 5.4 um in
+pitch. A wire beside a strap 1 um wide or more must keep 1.0 um of spacing
+once it runs 1.8 um along it, so the gaps of 1.0 and 1.2 um hold no signal
+track: in the second round of detailed routing of run cl-r17, 1,240 of its
+1,407 markers on M8 were such spacings over the tiles. The global router
+therefore has M8 closed over the tiles, and signals cross a tile on M7.
 
 11.2 Straps over the tiles
 --------------------------
@@ -960,10 +976,12 @@ because the drops of the two levels add. Each SRAM is taken at 1.5 mW. The
 table below gives the split with the estimates of the top level, which are
 OpenROAD's analyze_power_grid with the kit's resistances (0.401 ohm per
 square on M7 to M9), fed by the bumps of Section 11.3 at their origin.
-Run cl-pdn1 is the floorplan of this grid with the tiles' power alone, and
-run cl-pdn2 rebuilds this grid on the routed top level of run cl-r8 and
-adds the power of every top-level cell from sign-off run so_cl4 (31.0 mW).
-Both are estimates, since sign-off's drop check needs the routed database
+Run cl-pdn1 is the floorplan of the grid with the tiles' power alone, and
+run cl-pdn2 rebuilds the grid, with the M6 pairs of the strips at 5.4 um,
+on the routed top level of run cl-r8 and adds the power of every top-level
+cell from sign-off run so_cl4 (31.0 mW). Runs cl-pdn4 and cl-pdn5 repeat
+cl-pdn2 with the strips' M5 straps and with their M6 pairs at 10.8 um; the
+grid as built is cl-pdn5's. All are estimates, since sign-off's drop check needs the routed database
 and its workload power, and it has not run on this grid.
 
 ========================== ====== ==================================================
@@ -971,10 +989,10 @@ part                       limit  figure
 ========================== ====== ==================================================
 tile, below its M6 pins    1%     0.22% (sign-off run so_tile5 on tile-r7)
 top, at a tile             2%     VDD 8.95 mV (1.28%), VSS 6.64 mV (0.95%), cl-pdn1;
-                                  VDD 8.99 mV (1.28%), VSS 6.83 mV (0.98%), cl-pdn2
-top, worst cell            2%     VDD 7.51 mV (1.07%), VSS 9.32 mV (1.33%), cl-pdn2,
+                                  VDD 9.01 mV (1.29%), VSS 6.85 mV (0.98%), cl-pdn5
+top, worst cell            2%     VDD 7.78 mV (1.11%), VSS 9.51 mV (1.36%), cl-pdn5,
                                   at the clock delay buffers beside tile 5
-both levels                3%     1.55% (0.22% and 1.33%)
+both levels                3%     1.58% (0.22% and 1.36%)
 ========================== ====== ==================================================
 
 Of a tile's drop, about 0.4% lies between its M6 pins and M9 (the drop with

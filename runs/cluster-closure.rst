@@ -380,3 +380,47 @@ The heat map of the router's congestion, saved from the global-route
 databases of cl-r8 and cl-r13 without the router's data in the session
 (GUI-0066), showed the same red middle of the strip in both and is not
 committed as a congestion map.
+
+13 M8 over the tiles and the strips' M6 pairs
+=============================================
+
+In the second round of run cl-r17, 1,407 of the 5,236 markers lay on M8,
+and 1,240 of them were spacings between a signal and a supply strap over a
+tile. Over a tile the top's M8 straps are 1.6 um wide, 1.0 um apart and
+5.4 um in pitch, and the technology asks 1.0 um of spacing beside a wire
+1 um wide or more once the run is 1.8 um long, so neither gap holds a
+signal track, while the global router counted them as free. Run cl-r18 is
+cl-r17's global route again with M8 closed to the global router over each
+tile. It ended without overflow after 17 rounds of rip-up (cl-r17: 10); the
+wire length rose from 2.177e6 to 2.322e6 um, M8 kept its demand (210,268
+against 209,178, now all over the strips and channels) and M7's fell from
+546,537 to 384,853, while M2 to M6 took more.
+
+====== ======= ======= ======= ======= ======= ======= =======
+run    M2      M3      M4      M5      M6      M7      M8
+====== ======= ======= ======= ======= ======= ======= =======
+cl-r17 24.7%   22.3%   25.8%   15.9%   23.7%   15.3%   8.4%
+cl-r18 27.3%   25.9%   28.3%   20.2%   26.6%   10.8%   15.8%
+====== ======= ======= ======= ======= ======= ======= =======
+
+Usage is of each layer's derated capacity; cl-r18's M8 capacity excludes
+the tiles. The drop of the strips' sparser straps was estimated on cl-r8's
+routed top as in run cl-pdn2 (spec Section 11.4; analyze_power_grid, the
+kit's resistances, the 40 um bumps and every top-level cell's power from
+so_cl4), each run with a scratch script on the grid rebuilt:
+
+========= ============================ ================= =================
+run       strips' M5, M6 pitch          worst cell        at a tile
+========= ============================ ================= =================
+cl-pdn2   5.4, 5.4 um                  9.32 mV (1.33%)   8.99 mV (1.28%)
+cl-pdn3   10.8, 10.8 um (as cl-r17)    14.54 mV (2.08%)  9.04 mV (1.29%)
+cl-pdn4   10.8, 5.4 um                 14.35 mV (2.05%)  9.02 mV (1.29%)
+cl-pdn5   5.4, 10.8 um                 9.51 mV (1.36%)   9.01 mV (1.29%)
+========= ============================ ================= =================
+
+The worst cells of cl-pdn3 and cl-pdn4 lie at the clock delay buffers
+beside tile 5 (x 309 um, y 293 um), where the M2 rails reach an M5 strap
+every 10.8 um. The flow now keeps M5 at 5.4 um, sets the strips' M6 pairs
+at 10.8 um and closes M8 over the tiles to the global router (this pass's
+commit); its cl-r18 differs from that in the strips' M5 straps, which are
+at 10.8 um there.

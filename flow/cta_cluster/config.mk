@@ -71,15 +71,16 @@ export DONT_BUFFER_PORTS = 1
 export PORT_BUFFER_CELL  = BUFx4_ASAP7_75t_R
 
 # Supply straps as width, spacing, pitch and offset to the first centre line.
-# M5 and M6 repeat the tile's grid in the strips and channels. M9 carries no
-# signals, so its mesh is dense over everything; M8 has narrow straps over
-# the strips and channels, between which signals run. Each M8 strap (VDD 2.95 to 3.45 um, VSS 7.0 to 7.5 um in each
-# 10.8 um) lies between the M6 pairs (0.37 to 1.04 um in each 5.4 um),
-# because pdngen drops a via stack whose M6 cut would land on the other net's
-# strap. The M8 straps are narrow so that their via stacks block few M6
-# tracks in the crossbar strip.
+# M5 repeats the tile's grid in the strips and channels, and M6 has half its
+# pairs there (spec Section 11.1). M9 carries no signals, so its mesh is
+# dense over everything; M8 has narrow straps over the strips and channels,
+# between which signals run. Each M8 strap (VDD 2.95 to 3.45 um, VSS 7.0 to
+# 7.5 um in each 10.8 um) lies between the M6 pairs (0.37 to 1.04 um in each
+# 10.8 um), because pdngen drops a via stack whose M6 cut would land on the
+# other net's strap. The M8 straps are narrow so that their via stacks block
+# few M6 tracks in the crossbar strip.
 export M5_STRAPS = 0.12 0.072 5.4 0.3
-export M6_STRAPS = 0.288 0.096 5.4 0.513
+export M6_STRAPS = 0.288 0.096 10.8 0.513
 export M8_STRAPS = 0.5 3.55 10.8 3.2
 export M9_STRAPS = 1.6 1.0 5.4 0.5
 

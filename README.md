@@ -55,8 +55,8 @@ the top with these settings has been run to its end (runs/cluster-closure.rst, S
 stage no longer repairs at the global router's parasitics (over two hours,
 and misled by its clock estimate); the final stage repairs design rules on
 extracted parasitics instead. The grid has M7
-straps across every tile and a dense M8 and M9 mesh, estimated at 1.33% of
-drop at 40 um bumps, and sign-off now feeds it from those bumps (spec Section
+straps across every tile and a dense M8 and M9 mesh, estimated at 1.36% of
+drop at 40 um bumps with the strips' M6 pairs at 10.8 um, and sign-off now feeds it from those bumps (spec Section
 11). The scan hops are local, and with the new sign-off configuration equiv
 and rtl pass on cl-r8 (run so_cl5). Placing each crossbar home above its
 column made timing and overflow worse and was taken out again. The
@@ -92,7 +92,7 @@ Targets against measured results:
 | tile utilization | 53% at the floorplan | 53.02% at synthesis, 60.5% routed (170 x 135.54 um) | a3cdf13, tile-r7, own check-targets |
 | tile clock slew at TT, port skew | 60 ps, 55.5 ps | 27.4 ps, 51.6 ps | a3cdf13, tile-r7 |
 | tile DRC and LVS | clean | 0 router markers, drc and lvs pass | a3cdf13, tile-r7 |
-| static IR drop | tile 1%, top 2% | tile 0.22%; top 13.1%, at the node where each tile's current enters the top's grid; new grid 1.33% (estimate, analyze_power_grid at 40 um bumps) | a3cdf13, tile-r7; 3767c3c, cl-r8, so_cl4; 23a897d, cl-pdn2 |
+| static IR drop | tile 1%, top 2% | tile 0.22%; top 13.1%, at the node where each tile's current enters the top's grid; new grid 1.36% (estimate, analyze_power_grid at 40 um bumps) | a3cdf13, tile-r7; 3767c3c, cl-r8, so_cl4; cl-pdn5 on cl-r8 |
 | SLVT share | at most 28% | tile 0.76%, top 1.77% (routed) | 3767c3c, tile-r7 and cl-r8, own check-targets |
 | low-density area beside the SRAM pins | at least 2,000 um2 below 40% | 2,060 um2 at 12.7% and 10.2% | 90f78a9, tile-p3 |
 | top level setup WNS at placement, SS | no worse than -55 ps | +21.3 ps | bc52c31, cl-p7 |
