@@ -81,7 +81,7 @@ $(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_STAMPS)/cts
 
 # Global and detailed routing, antenna repair and filler cells
 $(CLUSTER_STAMPS)/route: $(CLUSTER_RESULTS)/4_cts.odb FORCE
-	$(call update_stamp,$(CLUSTER_RESULTS)/4_cts.odb flow/cta_cluster/config.mk flow/cta_cluster/grt_open.tcl flow/cta_cluster/grt_close.tcl flow/cta_cluster/legalize.tcl,$(CLUSTER_SETTINGS))
+	$(call update_stamp,$(CLUSTER_RESULTS)/4_cts.odb flow/cta_cluster/config.mk flow/cta_cluster/grt_open.tcl flow/cta_cluster/grt_close.tcl flow/cta_cluster/grt_layers.tcl flow/cta_cluster/legalize.tcl,$(CLUSTER_SETTINGS))
 
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route
 	$(CLUSTER_ORFS) do-route
@@ -91,7 +91,13 @@ $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route
 # the routed tile merged in, and the extracted timing of both modes at both
 # corners
 $(CLUSTER_STAMPS)/gds: $(CLUSTER_RESULTS)/5_route.odb FORCE
-	$(call update_stamp,$(CLUSTER_RESULTS)/5_route.odb $(TILE_GDS) flow/cta_cluster/config.mk flow/cta_cluster/final.tcl flow/cta_cluster/eco_drv.tcl constraints/cta_cluster.sdc flow/lib/eco_hold.tcl flow/lib/routed_timing.tcl,$(CLUSTER_SETTINGS))
+	$(call update_stamp,$(CLUSTER_RESULTS)/5_route.odb $(TILE_GDS) flow/cta_cluster/config.mk flow/cta_cluster/final.tcl flow/cta_cluster/eco_drv.tcl flow/cta_cluster/grt_open.tcl flow/cta_cluster/grt_close.tcl flow/cta_cluster/grt_layers.tcl constraints/cta_cluster.sdc flow/lib/eco_hold.tcl flow/lib/routed_timing.tcl,$(CLUSTER_SETTINGS))
+
+# The ECOs' incremental routes use the route stage's layers: the design-rule
+# repair its hooks, the hold ECO their layers as its FASTROUTE_TCL.
+CLUSTER_ECO_GRT := ECO_GRT_OPEN=$(CURDIR)/flow/cta_cluster/grt_open.tcl \
+  ECO_GRT_CLOSE=$(CURDIR)/flow/cta_cluster/grt_close.tcl \
+  FASTROUTE_TCL=$(CURDIR)/flow/cta_cluster/grt_layers.tcl
 
 # The tile's last step stops on setup under 5 ps at the slow corner. The
 # top's GDS is written whatever its setup, which sign-off then judges.
@@ -100,10 +106,10 @@ CLUSTER_ECO_HOLD_STEPS := $(filter-out check_slow,$(TILE_ECO_HOLD_STEPS))
 $(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_STAMPS)/gds
 	$(CLUSTER_ORFS) do-finish
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cta_cluster/eco_drv.tcl RUN_LOG_NAME_STEM=6_eco_drv \
-	  ECO_SDC_FILE=$(CURDIR)/constraints/cta_cluster.sdc
+	  ECO_SDC_FILE=$(CURDIR)/constraints/cta_cluster.sdc $(CLUSTER_ECO_GRT)
 	for step in $(CLUSTER_ECO_HOLD_STEPS); do \
 	  $(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_$$step \
-	    ECO_STEP=$$step ECO_SDC_FILE=$(CURDIR)/constraints/cta_cluster.sdc || exit 1; \
+	    ECO_STEP=$$step ECO_SDC_FILE=$(CURDIR)/constraints/cta_cluster.sdc $(CLUSTER_ECO_GRT) || exit 1; \
 	done
 	$(CLUSTER_ORFS) do-gds
 	$(MAKE) --no-print-directory cluster-routed-timing CLUSTER_WORK=$(CLUSTER_WORK)

@@ -46,8 +46,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The route stage's layers, obstructions and legalizer limits
 remove_fillers
-source $::env(FASTROUTE_TCL)
+source $::env(ECO_GRT_OPEN)
 global_route -start_incremental
 repair_design -verbose
 
@@ -93,6 +94,7 @@ foreach net [dict keys $touched] {
   }
 }
 global_route -end_incremental
+source $::env(ECO_GRT_CLOSE)
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drv_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
