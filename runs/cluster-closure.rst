@@ -424,3 +424,81 @@ every 10.8 um. The flow now keeps M5 at 5.4 um, sets the strips' M6 pairs
 at 10.8 um and closes M8 over the tiles to the global router (this pass's
 commit); its cl-r18 differs from that in the strips' M5 straps, which are
 at 10.8 um there.
+
+14 Run cl-r18 routed to the end
+===============================
+
+Run cl-r18's detailed routing (8 threads) ended without markers after
+seven rounds in 2 hours 11 minutes (peak memory 15 GB), the first route of
+the top level to do so. The first round ended 251 markers under cl-r17's,
+and the second 1,493 under, the M8 spacings over the tiles being gone.
+
+====== ====== ===== ===== ===== ===== ===== =====
+round  1      2     3     4     5     6     7
+====== ====== ===== ===== ===== ===== ===== =====
+cl-r17 22,807 5,236 --    --    --    --    --
+cl-r18 22,556 3,743 2,908 72    1     1     0
+====== ====== ===== ===== ===== ===== ===== =====
+
+Markers at the end of each round; rounds 1 and 2 took 49 and 54 minutes,
+round 3 14 minutes and the rest 6 minutes together. The flow's final
+report and its routed timing (``make cluster-routed-timing`` on the
+folder, extraction one mode and corner a session) gave the figures below,
+before the design-rule repair and the hold ECO.
+
+============ ======================================= =======================================
+mode, corner setup                                   hold
+============ ======================================= =======================================
+func SS      -586.0 ps, 7,987 endpoints (TNS -1,127 ns) -188.4 ps, 1,533 endpoints
+func FF      -313.5 ps, 602 endpoints                -247.6 ps, 2,601 endpoints
+shift SS     +3,681.0 ps                             -188.4 ps, 1,530 endpoints
+shift FF     +4,297.5 ps                             -247.6 ps, 2,594 endpoints
+============ ======================================= =======================================
+
+The tree's stage estimated these registers' clock at 895.4 ps on average
+(794.3 to 1,002.3 ps) at SS, with its wires at M6's resistance; on the
+extracted routes they arrive at 1,135.5 ps (780.0 to 1,269.7 ps), while the
+clock gates and the tiles' pins, on shorter branches, arrive about as
+estimated. The worst setup path (a crossbar offer register, clocked at
+1,128.9 ps, into the enable of clock gate _73971_, clocked at 797.2 ps)
+therefore loses about 330 ps to the skew alone. Along the register tree
+each level is slower than estimated: the root net of the register tree
+(clknet_0_clk_regs) is routed 390 um long on M4 to M8 and loads its
+driver with 76.4 fF against 37.5 fF estimated, so the router made it about
+twice as long as its Steiner estimate, and its next level's delay reads
+134.6 ps against 55.2 ps. The flow's own tree of this pass shows the same
+at global routing (run cl-r19, Section 15): its registers' mean is 903.6 ps
+estimated and 1,132.2 ps on the global router's parasitics, so the length
+comes from the global route, ahead of detailed routing.
+
+15 The flow's tree of this pass and the clock layers
+====================================================
+
+The flow ran from synthesis to the clock tree with this pass's grid (the
+strips' M6 pairs at 10.8 um, commit 11ab782). Timed one mode and corner a
+session on the placement estimate (``make cluster-cts-timing``), the tree
+reads setup -23.7 ps at SS over 38 endpoints (TNS -156 ps; the two worst
+at u_cfg_net.access_rdata, the rest mesh-stop inputs of u_tile4, class 8),
++95.9 ps at FF, and hold +7.6 ps at SS and +4.3 ps at FF; shift mode meets
+setup by 3,497.6 ps. A copy of its tree database was routed globally with
+the flow's hooks (run cl-r19): no overflow after 17 rounds of rip-up,
+2.266e6 um of wire. With the clock nets on M4 to M8 as before, the
+registers' clock on the global router's parasitics came out at 1,132.2 ps
+on average at SS against 903.6 ps estimated (Section 14). Run cl-r20 is the
+same global route with the clock nets kept on M6 to M8, which the flow now
+does (``grt_layers.tcl``): no overflow after 19 rounds, 2.269e6 um.
+
+=================== ============ ============ ============
+figure, SS          estimate     cl-r19       cl-r20
+                                 M4 to M8     M6 to M8
+=================== ============ ============ ============
+registers, mean     903.6 ps     1,132.2 ps   943.8 ps
+registers, range    838.7-942.2  884.4-1186.0 821.9-986.7
+tile pins           458.5-522.0  525.1-679.4  479.2-601.2
+=================== ============ ============ ============
+
+The global router's parasitics read late (Section 10), so these figures
+bound the routed arrivals from above. The back-row tiles u_tile4 and
+u_tile6 still arrive 143 and 92 ps after their estimate. Neither run was
+routed in detail: cl-r19's detailed route was stopped in its first round
+once cl-r18 had shown the clock's lateness.

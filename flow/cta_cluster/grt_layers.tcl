@@ -5,8 +5,16 @@
 
 # Sourced by the route stage (grt_open.tcl) and, as the level's
 # FASTROUTE_TCL, by the hold ECO's incremental route.
+
+# The tree is built on an estimate of its wires at M6's resistance
+# (cts_setup.tcl). Routed on M4 to M8 among the signals (run cl-r18), its
+# nets ran about twice their estimated length (the root net of the register
+# tree 390 um for 37.5 fF estimated, 76.4 fF routed), and the registers'
+# mean arrival came out at 1,135.5 ps at SS against 895.4 ps estimated. The
+# clock nets are kept on M6 to M8, over the busiest signal layers.
+set ::cta_clock_layers M6-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock $::cta_clock_layers
 
 # With M2 to M7 all derated by 15%, detailed routing of runs cl-r11d and
 # cl-r13 left 42,027 and 44,692 markers after its first round, two thirds

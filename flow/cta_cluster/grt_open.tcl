@@ -27,7 +27,6 @@ foreach inst [$block getInsts] {
   }
 }
 source $::env(PROJECT_DIR)/flow/cta_cluster/grt_layers.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M9 \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M9 -clock $::cta_clock_layers
 
 source $::env(PROJECT_DIR)/flow/cta_cluster/legalize.tcl
