@@ -57,6 +57,10 @@ cl-r13  cluster  route    --       --         --        0        44,692 --     -
 cl-r15  cluster  route    --       --         --        0        41,022 --     --         before 14bb7f8
 cl-r16  cluster  route    --       --         --        0        27,602 --     --         14bb7f8
 cl-r17  cluster  route    --       --         --        0        22,807 --     --         14bb7f8 (grid)
+cl-r18  cluster  route    -586.0   -1,126,602 -247.6    0        0      --     --         11ab782 (grid)
+cl-r19  cluster  cts, 1c  -23.7    -156       +4.3      --       --     --     --         11ab782
+cl-r19  cluster  grt      --       --         --        0        --     --     --         80121e1
+cl-r20  cluster  grt      --       --         --        0        --     --     --         94370d7
 ======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
 
 From the clock tree on, overflow is the global router's, DRC is the
@@ -100,7 +104,14 @@ each stopped after it. The cl-r13g row is cl-r12's database after global
 routing with the stage's repair, timed by that repair at the slow corner
 alone on the global router's parasitics (1,512 buffers added first); it was
 stopped in timing repair. Run cl-r14 overflowed in global routing and was
-stopped there.
+stopped there. Run cl-r18 is cl-r17's grid and tree with M8 closed to the
+global router over the tiles; its detailed route ended without markers
+after seven rounds, and its slack is the flow's routed timing on extracted
+parasitics, one mode and corner a session, before the final stage's
+repairs (``cluster-closure.rst`` Sections 13 and 14). Run cl-r19 is the
+flow's tree of commit 11ab782 (timed on the placement estimate) and its
+global route; cl-r20 is that global route with the clock nets on M6 to M8
+(Section 15).
 
 Area is standard-cell area without taps; in the tile the four SRAMs add
 6,224 um2, and the cluster's cells are counted without its eight tiles.

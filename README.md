@@ -32,8 +32,7 @@ slack, clocks, electrical), each listed with its figure in
 the top's sign-off run ran out of the machine's 48 GB and was killed; at 8
 (`-j 8`, as `make signoff` runs it) its memory peaked at 45 GB.
 
-The second pass on the top level is under way and has not reached detailed
-routing in its own flow (runs/cluster-closure.rst). The clock is now a
+The second pass on the top level is under way (runs/cluster-closure.rst). The clock is now a
 structure: the builder's register tree, a spine to the tile pins and the
 divider, buffered feeds to the far `clk_axi` branches, and every sink aligned
 to the mean of the `clk` registers (spec Section 10.3, runs/cluster-clock.rst).
@@ -44,14 +43,19 @@ hold at SS and FF; the flow's own two-corner figures mix the corners for
 82 ps earlier at the registers than the M5 wire estimate that aligned them,
 so the tree now uses M6's (run cl-r12: -18.9 ps at SS, all at mesh-stop
 inputs of one back-row tile). Global routing now ends with no overflow
-after its stock rounds, without the first pass's workarounds. Detailed
-routing of the top is the open problem: its first round left 41,000 to
-45,000 markers, most at the cells' pins on M2 and M3. Opening M8 to signals
-between the strips' supply straps and derating M2 and M3 in the global
-router brought that to 27,602 (run cl-r16, commit 14bb7f8), and halving the
-strips' M5 and M6 straps brought it to 22,807 and
-the second round to 5,236 (run cl-r17, not yet in the flow); no route of
-the top with these settings has been run to its end (runs/cluster-closure.rst, Section 12). The route
+after its stock rounds, without the first pass's workarounds. Opening M8
+to signals between the strips' supply straps, derating M2 and M3 in the
+global router, and closing M8 to it over the tiles, whose 1.6 um straps
+leave no legal track between them, took detailed routing of cl-r12's tree
+to the end without markers after seven rounds in 2 hours 11 minutes (run
+cl-r18, with the strips' M5 and M6 straps at 10.8 um; the flow keeps M5 at
+5.4 um for the drop). That route's extracted timing misses setup by 586.0
+ps at SS and hold by 247.6 ps at FF, because the register tree's nets were
+routed about twice their estimated length on M4 to M8 and the registers'
+clock arrives 240 ps later than the tree was built for; the flow now keeps
+clock nets on M6 to M8, which brings the global route's figure from 1,132.2
+to 943.8 ps against 903.6 ps estimated (runs cl-r19, cl-r20; Sections 14
+and 15). No route of the flow's own tree has run to its end. The route
 stage no longer repairs at the global router's parasitics (over two hours,
 and misled by its clock estimate); the final stage repairs design rules on
 extracted parasitics instead. The grid has M7
@@ -73,7 +77,8 @@ integration (doc/integration.rst).
 
 ![Routed cluster](runs/cta_cluster_route.png)
 
-The routed cluster (run cl-r8, 747.792 x 373.14 um): two rows of four tiles,
+The routed cluster (run cl-r18, 747.792 x 373.14 um, no router markers, not
+signed off): two rows of four tiles,
 the crossbar strip along the north edge, the register block and clock roots
 in the west strip and the mesh-stop buffers in the south strip; M7 runs over
 the tiles (spec Section 10.2).
@@ -98,9 +103,10 @@ Targets against measured results:
 | top level setup WNS at placement, SS | no worse than -55 ps | +21.3 ps | bc52c31, cl-p7 |
 | top level cells | 34,000 planned (limit 1.5 times) | 44,518 at synthesis, 59,033 routed | 6045025; 3246d26, cl-r8 |
 | top level setup after the clock tree, SS | 0 | -90.1 ps (flow), hold +5.2 ps at FF; global route overflow 344 | 3246d26, cl-r8 |
-| top level setup after the clock tree, one corner a session | 0 | cl-r11: -28.3 ps at SS (3 endpoints), hold +6.8 ps at SS and +2.4 ps at FF, global route overflow 0; cl-r12 (clock wires estimated at M6): -18.9 ps at SS (94 mesh-stop inputs of u_tile4), hold +8.9 and +5.2 ps (placement estimate) | f23e664 and 350a5f0 on cl-r10's placement (b4ed678), `make cluster-cts-timing` |
+| top level setup after the clock tree, one corner a session | 0 | cl-r11: -28.3 ps at SS (3 endpoints), hold +6.8 ps at SS and +2.4 ps at FF, global route overflow 0; cl-r12 (clock wires estimated at M6): -18.9 ps at SS (94 mesh-stop inputs of u_tile4), hold +8.9 and +5.2 ps (placement estimate); cl-r19 (this pass's grid and placement): -23.7 ps at SS (38 endpoints), hold +7.6 and +4.3 ps | f23e664 and 350a5f0 on cl-r10's placement (b4ed678); 11ab782, cl-r19; `make cluster-cts-timing` |
 | top level slack, routed (sign-off) | 0 | setup -733.1 ps at SS, hold -221.6 ps at FF | 3767c3c, cl-r8, so_cl4 |
-| top level DRC and LVS | clean | 1,489 router markers (sign-off's check); drc 14 of 17 rules fail on 570 of 2,850 windows; lvs 118 shorts; new layers, not routed to the end: 27,602 markers after the first round of detailed routing, and 5,236 after the second with the strips' straps halved | 3767c3c, cl-r8, so_cl4; 14bb7f8, cl-r16 and cl-r17 on cl-r12's tree |
+| top level slack, routed (flow, extracted, one mode and corner a session) | 0 | setup -586.0 ps at SS, -313.5 ps at FF; hold -188.4 ps at SS, -247.6 ps at FF; before the final stage's repairs | 11ab782, cl-r18, `make cluster-routed-timing` |
+| top level DRC and LVS | clean | 1,489 router markers (sign-off's check); drc 14 of 17 rules fail on 570 of 2,850 windows; lvs 118 shorts; new layers and M8 closed over the tiles: 0 router markers after seven rounds (not yet checked by sign-off) | 3767c3c, cl-r8, so_cl4; 11ab782 (strips' M5 at 10.8 um), cl-r18 on cl-r12's tree |
 | channels between tiles, outline | at most 12 um, about 2:1 | 11.872 and 11.880 um, 747.792 x 373.14 um (2.004:1) | 1b181ad, cl-r7, own check-targets |
 | record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | 3246d26, cl-r8, own check-record-latency on the routed top |
 | scan chains | every flop on a chain | tile 4 x 2,346; cluster 16 of 5,287 to 5,288, all shift | 3767c3c, tile-r7 and cl-r8, own check-scan-shift |
@@ -117,8 +123,8 @@ Release 1.0 has not been made: neither level of the forwarding change, nor
 the frozen top level, is signed off. Closed: the RTL and its verification at
 both levels, the frozen tile (SIGNOFF PASS), the forwarding change's
 specification, model, review, testbench and patch, and the hand-off and
-integration notes. Open: detailed routing of the top level to the end and
-its sign-off classes (`signoff/pending`), the forwarding change's setup at
+integration notes. Open: the route of the flow's own top level, its
+final-stage repairs, and its sign-off classes (`signoff/pending`), the forwarding change's setup at
 SS, the sign-off of the change at both levels, and one `make signoff` from a
 clean checkout.
 
