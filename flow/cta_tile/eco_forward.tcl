@@ -14,6 +14,9 @@ set_thread_count $::env(NUM_CORES)
 # ------------------------------------------------------------------------------
 
 if {$step eq "patch"} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
   read_db $::env(ECO_START_ODB)
   set db    [ord::get_db]
   set block [ord::get_db_block]
@@ -27,6 +30,7 @@ if {$step eq "patch"} {
   set added   {}
   set touched {}
   set changed {}
+  set moved   {}
 
   proc eco_net {name} {
     global block touched
@@ -66,11 +70,12 @@ if {$step eq "patch"} {
 
   # An input pin moved to another net
   proc eco_connect {inst_name pin net} {
-    global touched changed
+    global touched changed moved
     set inst [eco_inst $inst_name]
     set iterm [$inst findITerm $pin]
     lappend touched [$iterm getNet]
     lappend changed $inst
+    lappend moved [list $inst $pin]
     $iterm disconnect
     $iterm connect [eco_net $net]
   }
@@ -170,24 +175,18 @@ if {$step eq "patch"} {
     lappend rerouted $net
   }
 
-  # Cells of the change, for the closing step
-  set channel [open $results/6_eco_forward_cells.txt w]
-  foreach inst [lsort -unique [concat $added $changed]] {
-    puts $channel [$inst getName]
-  }
-  close $channel
-
   # Placement
   # Each new cell starts at the mean of the placed pins it connects. One
   # whose mean lies within reach of a reserve band beside the SRAM pins is
   # moved to the band's nearest point, and only new cells are legalized.
-  proc pin_mean {inst} {
+  proc pin_mean {inst {limit 0}} {
     set x 0.0
     set y 0.0
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {$limit && [llength [$net getITerms]] > $limit} continue
       foreach other [$net getITerms] {
         set peer [$other getInst]
         if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
@@ -211,8 +210,30 @@ if {$step eq "patch"} {
   }
   set reach [ord::microns_to_dbu $::env(ECO_RESERVE_REACH)]
 
-  # Cells fed only by other new cells take their place in a later pass.
+  # A cell goes to the nearest point of a reserve band within reach.
   set core [$block getCoreArea]
+  proc place_at {inst x y} {
+    global bands reach core
+    set master [$inst getMaster]
+    set x [expr {$x - [$master getWidth] / 2.0}]
+    set y [expr {$y - [$master getHeight] / 2.0}]
+    foreach band $bands {
+      lassign $band lx ly ux uy
+      set bx [expr {min(max($x, $lx), $ux - [$master getWidth])}]
+      set by [expr {min(max($y, $ly), $uy - [$master getHeight])}]
+      if {abs($bx - $x) + abs($by - $y) <= $reach} {
+        set x $bx
+        set y $by
+        break
+      }
+    }
+    set x [expr {int(min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]))}]
+    set y [expr {int(min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+
+  # Cells fed only by other new cells take their place in a later pass.
   set pending $added
   for {set pass 0} {$pass < 20 && [llength $pending]} {incr pass} {
     set waiting {}
@@ -222,23 +243,7 @@ if {$step eq "patch"} {
         lappend waiting $inst
         continue
       }
-      set master [$inst getMaster]
-      set x [expr {$x / $count - [$master getWidth] / 2.0}]
-      set y [expr {$y / $count - [$master getHeight] / 2.0}]
-      foreach band $bands {
-        lassign $band lx ly ux uy
-        set bx [expr {min(max($x, $lx), $ux - [$master getWidth])}]
-        set by [expr {min(max($y, $ly), $uy - [$master getHeight])}]
-        if {abs($bx - $x) + abs($by - $y) <= $reach} {
-          set x $bx
-          set y $by
-          break
-        }
-      }
-      set x [expr {int(min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]))}]
-      set y [expr {int(min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]))}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+      place_at $inst [expr {$x / $count}] [expr {$y / $count}]
     }
     set pending $waiting
   }
@@ -246,10 +251,344 @@ if {$step eq "patch"} {
     error "ECO: [llength $pending] new cells connect to no placed cell"
   }
 
+  # Placed one after another, each at the mean of the cells before it, the
+  # version compare of run eco-t2 zigzagged 25 to 50 um between the SRAM
+  # stacks from cell to cell. Moving every new cell to the mean of its
+  # neighbours again, over nets of up to 16 pins, pulls such chains together
+  # before the last move into the reserve.
+  for {set pass 0} {$pass < 12} {incr pass} {
+    foreach inst $added {
+      lassign [pin_mean $inst 16] count x y
+      if {$count} {
+        set master [$inst getMaster]
+        $inst setLocation [expr {int($x / $count - [$master getWidth] / 2.0)}] \
+          [expr {int($y / $count - [$master getHeight] / 2.0)}]
+      }
+    }
+  }
+  foreach inst $added {
+    set box [$inst getBBox]
+    place_at $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+
+  # Fanout of the change
+  # The patch takes the frozen net of each value nearest to its new load. For
+  # the forward and issue selects that is a leaf of the frozen tile's repair
+  # buffer trees, which took 11 to 116 new loads each in run eco-t2, and for
+  # the row and version terms it is the output of a frozen x1 gate of the
+  # merge, which then drove wires of up to 20 fF (SRAM to merge -122.8 ps,
+  # from +55.6 ps). New loads on a frozen net that keeps frozen loads move to
+  # a net of their own, driven by a new buffer beside the frozen driver: from
+  # the root of a buffer tree once the tree has 4 new loads, and from a gate
+  # once it has 2 or they add over 5 um of wire. A frozen input that the patch
+  # moved counts as a new load. A frozen net left with new loads alone is
+  # handed to the repair below.
   set new {}
   foreach inst $added {
     dict set new $inst 1
   }
+  proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return ""
+  }
+  proc tree_root {net} {
+    global new
+    while 1 {
+      set driver [net_driver $net]
+      if {$driver eq "" || [dict exists $new $driver] || ![string match BUFx* [[$driver getMaster] getName]]} {
+        return $net
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  # Half perimeter of the cells on a net, with and without its new loads
+  proc spans {net} {
+    global new moved_pins
+    set all {}
+    set old {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend all $point
+      if {![dict exists $new [$iterm getInst]] && ![dict exists $moved_pins $iterm]} {
+        lappend old $point
+      }
+    }
+    set result {}
+    foreach points [list $all $old] {
+      set xs [lmap point $points {lindex $point 0}]
+      set ys [lmap point $points {lindex $point 1}]
+      lappend result [expr {[llength $points] ? [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] : 0}]
+    }
+    return $result
+  }
+  # The frozen inputs that the patch moved onto a frozen net count as new
+  # loads there.
+  set moved_pins {}
+  foreach pair $moved {
+    lassign $pair inst pin
+    if {[lsearch -exact $changed $inst] >= 0} {
+      dict set moved_pins [$inst findITerm $pin] 1
+    }
+  }
+  set new_loads {}
+  foreach iterm [concat [join [lmap inst $added {$inst getITerms}]] [dict keys $moved_pins]] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match eco_forward_net_* [$net getName]]} continue
+    dict lappend new_loads $net $iterm
+  }
+  set free_nets {}
+  set isolated {}
+  set trees {}
+  set wire_limit [ord::microns_to_dbu 5]
+  dict for {net iterms} $new_loads {
+    set frozen_loads [llength [$net getBTerms]]
+    set own 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $new [$iterm getInst]]} {
+        set own 0
+        if {![dict exists $moved_pins $iterm]} {
+          incr frozen_loads
+        }
+      }
+    }
+    if {$own && !$frozen_loads} {
+      lappend free_nets $net
+      continue
+    }
+    set root [tree_root $net]
+    if {$root ne $net} {
+      dict lappend trees $root {*}$iterms
+      continue
+    }
+    lassign [spans $net] all old
+    if {[llength $iterms] >= 2 || $all - $old > $wire_limit} {
+      dict lappend isolated $net {*}$iterms
+    }
+  }
+  dict for {root iterms} $trees {
+    if {[llength $iterms] >= 4} {
+      dict lappend isolated $root {*}$iterms
+    }
+  }
+  # A select of more than 32 new loads gets a tree of leaf buffers, each
+  # driving up to 24 loads of one SRAM stack, placed at their centre.
+  proc leaf_groups {iterms} {
+    global core
+    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+    set sides {{} {}}
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set side [expr {[$box xMin] < $middle ? 0 : 1}]
+      lset sides $side [concat [lindex $sides $side] [list [list [$box yMin] $iterm]]]
+    }
+    set groups {}
+    foreach side $sides {
+      if {![llength $side]} continue
+      set side [lsort -integer -index 0 $side]
+      set size [expr {int(ceil([llength $side] / ceil([llength $side] / 24.0)))}]
+      for {set index 0} {$index < [llength $side]} {incr index $size} {
+        lappend groups [lmap pair [lrange $side $index [expr {$index + $size - 1}]] {lindex $pair 1}]
+      }
+    }
+    return $groups
+  }
+  set tree_master [$db findMaster BUFx4f_ASAP7_75t_R]
+  set count 0
+  set leaves 0
+  dict for {root iterms} $isolated {
+    incr count
+    set net [odb::dbNet_create $block eco_forward_net_load_$count]
+    set buffer [odb::dbInst_create $block $tree_master eco_forward_load_$count]
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      lappend touched [$iterm getNet]
+      $iterm disconnect
+    }
+    set groups [expr {[llength $iterms] > 32 ? [leaf_groups $iterms] : [list $iterms]}]
+    foreach group $groups {
+      set target $net
+      if {[llength $groups] > 1} {
+        incr leaves
+        set target [odb::dbNet_create $block eco_forward_net_leaf_$leaves]
+        set leaf [odb::dbInst_create $block $tree_master eco_forward_leaf_$leaves]
+        [$leaf findITerm A] connect $net
+        [$leaf findITerm Y] connect $target
+        set x 0.0
+        set y 0.0
+        foreach iterm $group {
+          set box [[$iterm getInst] getBBox]
+          set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+          set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        place_at $leaf [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        lappend added $leaf
+        dict set new $leaf 1
+        lappend touched $target
+      }
+      foreach iterm $group {
+        $iterm connect $target
+      }
+    }
+    lappend touched $root $net
+    set driver [net_driver $root]
+    set box [expr {$driver eq "" ? [[lindex $iterms 0] getInst] : $driver}]
+    set box [$box getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    dict set new $buffer 1
+    if {[llength $iterms] >= 8} {
+      puts [format "ECO: %d new loads of %s on their own buffer" [llength $iterms] [$root getName]]
+    }
+  }
+  puts [format "ECO: %d frozen nets give their new loads to a buffer, %d leaf buffers, %d nets left with new loads alone" \
+    $count $leaves [llength $free_nets]]
+
+  # Repair of the change
+  # Every frozen cell and net is held, so that buffering and sizing reach only
+  # the change. The wire estimate is scaled by 1.5, which brought run eco-t2's
+  # worst setup at placement from -298 ps to -564 ps against -616 ps extracted.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new $inst] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set free {}
+  foreach net $free_nets {
+    dict set free $net 1
+  }
+  # A net of the change that also reaches a frozen cell is held too, since
+  # the resizer stops when it can not buffer in front of a held load
+  # (RSZ-3006).
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]]} continue
+      set own 1
+      foreach load [$net getITerms] {
+        if {![dict exists $new [$load getInst]]} {
+          set own 0
+        }
+      }
+      if {$own} {
+        dict set free $net 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $free $net] && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set existing {}
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
+
+  set ::env(SIGNOFF_MODE) func
+  set ::clock_tree_built 1
+  read_sdc $::env(TILE_SDC_FILE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer M5
+  set_wire_rc -signal -resistance [expr {1.5 * 3.23151e-02}] -capacitance [expr {1.5 * 1.73323e-01}]
+  estimate_parasitics -placement
+  puts [format "ECO: setup %.1f ps before the repair" [worst_slack -max]]
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -verbose
+
+  # A frozen register that the patch moved onto a net of the change is held,
+  # so the resizer can not buffer that net. Where such a net misses the
+  # margin over a long wire, a new buffer beside the new driver takes the
+  # wire (run eco-t3: an AOI211x1 drove 13.7 fF to the byte error register,
+  # whose setup grew to 70 ps at 216 ps of slew).
+  set drivers 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 30] {
+    set pin [get_property $path endpoint]
+    if {[get_cells -quiet -of_objects $pin] eq ""} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[dict exists $new $inst]} continue
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![dict exists $new $driver] || [llength [$net getBTerms]]} continue
+    set box [$inst getBBox]
+    set source [$driver getBBox]
+    if {abs([$box xMin] - [$source xMin]) + abs([$box yMin] - [$source yMin]) < $wire_limit} continue
+    incr drivers
+    set buffer [odb::dbInst_create $block $tree_master eco_forward_drive_$drivers]
+    set wire [odb::dbNet_create $block eco_forward_net_drive_$drivers]
+    $net setDoNotTouch 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set held_inst [[$load getInst] isDoNotTouch]
+      [$load getInst] setDoNotTouch 0
+      $load disconnect
+      $load connect $wire
+      [$load getInst] setDoNotTouch $held_inst
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $wire
+    $wire setDoNotTouch 1
+    lappend held $wire
+    lappend touched $net $wire
+    $buffer setLocation [$source xMin] [$source yMin]
+    $buffer setPlacementStatus PLACED
+    dict set new $buffer 1
+  }
+  if {$drivers} {
+    puts [format "ECO: %d nets of the change to frozen registers take a buffer at their driver" $drivers]
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_gate_cloning -skip_pin_swap \
+      -skip_buffer_removal -verbose
+  }
+  puts [format "ECO: setup %.1f ps after the repair" [worst_slack -max]]
+
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  set added {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $new $inst] || ![dict exists $existing [$inst getName]]} {
+      lappend added $inst
+      dict set new $inst 1
+    }
+  }
+  puts [format "ECO: %d cells of the change after the repair" [llength $added]]
+
+  # Nets of the new and resized cells are routed again with those the patch
+  # and the fanout step touched.
+  foreach net $touched {
+    if {![catch {$net getName}] && ([llength [$net getITerms]] || [llength [$net getBTerms]])} {
+      lappend rerouted $net
+    }
+  }
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend rerouted $net
+      }
+    }
+  }
+
+  # Cells of the change, for the closing step
+  set channel [open $results/6_eco_forward_cells.txt w]
+  foreach inst [lsort -unique [concat $added $changed]] {
+    puts $channel [$inst getName]
+  }
+  close $channel
+
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
