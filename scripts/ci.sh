@@ -18,7 +18,12 @@ step() {
   shift 2
   local log="$out/$name.log"
   local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
+  # The flow lane is the longest; the others yield the processor to it.
+  local priority=10
+  case "$lane" in
+    flow|top) priority=0 ;;
+  esac
+  if nice -n "$priority" "$@" > "$log" 2>&1; then
     echo "PASS  $name  ($((SECONDS - start)) s)" >> "$out/$lane.summary"
   else
     {
