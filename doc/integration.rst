@@ -403,8 +403,8 @@ scan, then ``clk``, then ``grant_*`` and ``evt_*``, then ``rec_out_*``.
 10 Sign-off state
 =================
 
-The design is not signed off. The tile passes its whole sign-off, and the top
-level fails. The open items are listed below, as the README and the pending
+The design is not signed off. The tile passes its whole sign-off, with and
+without the forwarding change, and the top level fails. The open items are listed below, as the README and the pending
 list of sign-off give them.
 
 ================================= ==================================================== ==========================
@@ -424,6 +424,9 @@ static drop                       13.1% against 2% on the old grid              
 routing, DRC, LVS                 1,489 router markers, 14 of 17 DRC rules, 118 shorts so_cl4, cl-r8
 flat timing across both levels    setup -733.1 ps, hold -320.8 ps at FF                own check on cl-r8
 tile budgets at eight placements  58 negative margins, worst -459.4 ps                 own check on cl-r8
-second pass                       new clock tree and grid, not yet routed              cl-r10
-forwarding change                 specified and modelled, not yet built                spec Section 9
+second pass                       new clock tree and grid; a copy of its tree routed   cl-r18, cl-r20
+                                  without markers, timing open
+tile with the forwarding change   SIGNOFF PASS, setup +8.0 ps at SS, hold +6.6 ps      so_eco4, eco-t4
+                                  at FF
+cluster with the changed tile     not yet built                                        --
 ================================= ==================================================== ==========================

@@ -502,3 +502,22 @@ bound the routed arrivals from above. The back-row tiles u_tile4 and
 u_tile6 still arrive 143 and 92 ps after their estimate. Neither run was
 routed in detail: cl-r19's detailed route was stopped in its first round
 once cl-r18 had shown the clock's lateness.
+
+16 Design-rule repair on cl-r18's routes
+========================================
+
+The final stage's design-rule repair (``eco_drv.tcl``, commit 80121e1, with
+the route stage's global-route hooks) ran on cl-r18's routed and extracted
+database. At SS it found 2,270 slew misses, resized 774 cells and inserted
+896 buffers in 1,774 nets; legalization moved 1,670 cells, up to 68.2 um
+(buffers inserted over the tiles go to the nearest rows), and the
+incremental global route took under a minute. Its detailed route, in which
+those cells stand on the old wires, reached 60% of its first round with
+24,984 markers after 40 minutes, about as many as a route from the start,
+and was stopped; the hold ECO and the timing after the repairs were not
+reached. Repairing design rules after detailed routing therefore costs a
+second route of the top. With the clock nets on M6 to M8 the global
+router's clock estimate is within about 40 ps of the tree's (Section 15),
+so the next pass can repair at the global route again, ahead of detailed
+routing, where the earlier objection to it (its clock 118 ps late,
+Section 10) no longer holds.

@@ -36,6 +36,8 @@ tile-r5 cta_tile ECO      +8.1     0          +1.0      0        0      47,208 7
 tile-r6 cta_tile ECO      +9.1     0          +7.0      0        0      47,275 7,267      c1bcc07
 tile-r7 cta_tile ECO      +9.1     0          +7.0      0        0      47,275 7,267      a3cdf13
 eco-t2  cta_tile ECO      -616.0   --         +4.9      0        0      --     --         406360f
+eco-t3  cta_tile ECO      -35.8    --         +6.3      0        0      --     --         before fcb2701
+eco-t4  cta_tile ECO      -4.1     --         +6.6      0        0      48,463 --         fcb2701
 cl-r3   cluster  cts      -284.7   -57,437    -367.0    45,923   --     52,474 8,524      before cc580c9
 cl-r4   cluster  cts      -326.7   -40,817    -375.2    46,877   --     52,405 8,511      cc580c9
 cl-r7   cluster  cts      -101.3   -120.8     +6.0      548      --     58,807 --         1b181ad
@@ -71,8 +73,10 @@ tile-r5 is tile-r4 after the hold ECO stage, also by sign-off. Runs tile-r6
 and tile-r7 have the outline of RTL freeze (170 x 135.54 um) and their
 figures are sign-off's; tile-r6 failed only the slew limit, which the ECO
 stage of tile-r7 mended, and tile-r7 passed (runs so_tile3 and so_tile4).
-Run eco-t2 is the forwarding change on tile-r7, with the flow's extracted
-figures (``tile-eco.rst`` Sections 4 and 5).
+Runs eco-t2 to eco-t4 are the forwarding change on tile-r7, with the flow's
+extracted figures (``tile-eco.rst`` Sections 4, 5 and 7); eco-t4's worst
+path is the frozen tile's own (-3.4 ps there), and sign-off reads +8.0 ps on
+it (so_eco3).
 Runs tile-c1 and tile-c2 stopped in repair (see ``tile-route.rst``). The
 cluster's cl-r3 and cl-r4 rows are after the clock tree without repair, with
 the overflow of an unfinished global route (see ``cluster-route.rst``). Runs cl-r7 and cl-r8

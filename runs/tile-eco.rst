@@ -174,3 +174,74 @@ structure, crossings, placement, macros, grid, routing, antenna, power, ir,
 drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and the
 goals (the outline's area and no same-chunk stall), each failing only on its
 own pending row, which was then removed.
+
+7 Setup closure: runs eco-t3 and eco-t4
+=======================================
+
+Run eco-t2's database showed why the change missed setup. The patch gives
+each new load the frozen net of the same value whose driver lies nearest,
+and for the two forward selects those were leaves of the frozen tile's
+repair buffer trees (nets net7104, net7110 to net7112 and net7103 below
+INVx6 _48224_, and net7114 to net7125 below INVx4 _48216_): the 512 bypass
+muxes put about 276 new loads on each tree, 26 to 116 on a leaf. The issue
+and stale selects took 11 to 85 on theirs. Of the 683 slew misses found on
+that database, most lay on those leaves (net7104 168, net7116 150, net7410
+78, net7413 45); the rest were frozen x1 gates of the merge driving the new
+cells' long wires, which also took SRAM to merge from +55.6 to -122.8 ps.
+The version compare's cells, each placed at the mean of the cells before
+it, zigzagged 25 to 51 um between the SRAM stacks.
+
+The patch step now, ahead of detailed placement and the incremental route:
+moves every new cell to the mean of its neighbours twelve times over nets
+of up to 16 pins before the move into the reserve; gives the new loads on
+a frozen net that keeps frozen loads a net of their own, driven by a new
+buffer beside the frozen driver (at the root of a buffer tree); gives a
+select of more than 32 loads a tree of leaf buffers of up to 24 loads per
+SRAM stack; and runs repair_design and repair_timing with every frozen cell
+and net held and the wire estimate scaled by 1.5 (at that scale eco-t2
+reads -564 ps at placement against -616 ps extracted, and the frozen tile
+-74.7 ps against -3.4 ps). Run eco-t3 lacked the buffers at the new drivers
+of nets into frozen registers, which eco-t4 adds. Figures are the flow's,
+extracted, functional mode, one corner a session.
+
+=================== ================ ========== ========== ==========
+figure              frozen (tile-r7) eco-t2     eco-t3     eco-t4
+=================== ================ ========== ========== ==========
+setup at SS         -3.4 ps          -616.0 ps  -35.8 ps   -4.1 ps
+setup at TT         --               -151.3 ps  +80.8 ps   +80.1 ps
+hold at SS, FF      +17.1 ps, --     +17.1,     +17.4,     +17.1,
+                                     +4.9 ps    +6.3 ps    +6.6 ps
+SRAM to merge       +55.6 ps         -122.8 ps  +40.1 ps   +79.1 ps
+SRAM to compare     +99.3 ps         -389.6 ps  +128.7 ps  +133.5 ps
+SRAM to capture     +594.0 ps        +316.2 ps  +422.0 ps  +452.0 ps
+=================== ================ ========== ========== ==========
+
+Run eco-t4 (``make tile-eco`` at commit fcb2701's scripts, 51 minutes on 4
+threads, 29 of them in detailed routing, 9.5 GB) added 1,907 cells (1,245
+of the patch, 593 buffers beside frozen drivers, 29 leaf buffers, 4 driver
+buffers, 36 of the repair) and removed 718; the repair resized 431 cells of
+the change and the closing step swapped 2. SLVT cells are 683 of 48,463
+(1.41%). Global routing took 4,357 nets without overflow, 1,812 wires were
+destroyed, and detailed routing ended without markers after seven rounds
+(9,651, 1,771, 1,409, 219, 41, 1, 0); the antenna check found none. 977 of
+the new cells lie in the reserve bands. Its worst setup path at SS is the
+frozen tile's own mesh-port path into u_port.response[85] (-3.4 ps in the
+frozen tile); every endpoint of the change has +2.9 ps or more. The closing
+step swapped _56375_, a frozen compare gate that the patch rewires, to its
+LVT twin; sign-off's frozen check counts it as one resized cell.
+
+8 Sign-off runs so_eco3 and so_eco4
+===================================
+
+``signoff run signoff/cta_tile_eco.toml -j 4`` on eco-t4 (run so_eco3) gave
+setup +8.0 ps at SS, +87.3 ps at TT and +129.9 ps at FF, hold +17.1, +10.8
+and +6.6 ps, and no slew over the limit (worst 298 ps at SS); the frozen
+check passed 7 of 7 (1,907 added, 718 removed, 1 resized, 0 moved). It
+failed only on the pending rows of slack and electrical, which no longer
+had a failure under them and were removed.
+
+``signoff run signoff/cta_tile_eco.toml -j 8 --record`` at commit fcb2701
+(run so_eco4, 34 minutes) then gave SIGNOFF PASS for cta_tile_eco: 29
+checks passed (antenna, rebuilt, levels and faults not applicable), setup
++8.0 ps at SS and hold +6.6 ps at FF, no same-chunk stall, and its figures
+are in ``runs/signoff.csv``.

@@ -68,11 +68,11 @@ forwarding change is specified, modelled, reviewed and patched (spec Section
 9, doc/design_review.rst Section 5), its testbench is in (frozen design: 11
 stall cycles in the same-chunk trials, forwarding: 0), and its physical ECO
 on the routed tile is patched, proved and routed without markers (run
-eco-t2), but misses setup by 616 ps at SS: the new forward select drives the
-row's bypass muxes through three buffers of the frozen tile, and the byte
-compare after them is not sized. Its sign-off (run so_eco2) passes every
-other check, DRC and LVS included, and fails on that setup, on slew at 676
-pins and on its unrecorded figures (runs/tile-eco.rst, Sections 5 and 6). `make handoff` writes the views for chip
+eco-t2), and with the change's new loads given nets and buffer trees of
+their own and its cells repaired with the frozen tile held (run eco-t4) it
+meets timing: its whole sign-off gives SIGNOFF PASS (run so_eco4, commit
+fcb2701; setup +8.0 ps at SS, hold +6.6 ps at FF; runs/tile-eco.rst,
+Sections 7 and 8). The top level with the changed tile is not yet built. `make handoff` writes the views for chip
 integration (doc/integration.rst).
 
 ![Routed cluster](runs/cta_cluster_route.png)
@@ -111,7 +111,7 @@ Targets against measured results:
 | record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | 3246d26, cl-r8, own check-record-latency on the routed top |
 | scan chains | every flop on a chain | tile 4 x 2,346; cluster 16 of 5,287 to 5,288, all shift | 3767c3c, tile-r7 and cl-r8, own check-scan-shift |
 | mesh-stop, AXI, status budgets | 722 ps, 1,000 ps, 556 ps | output setup -144.4 ps at SS (ms6_req_data[32]), output hold -128.7 ps at FF; clk_axi port skew 229.4 ps (limit 111.1) | 3767c3c, cl-r8, so_cl4 |
-| stall-free forwarding change | no stall cycle | specified, model passes (16.6M states), 17 of 17 home cases on the patched RTL; same-chunk trials of the bench: 11 stall cycles frozen, 0 with forwarding; physical ECO patched (1,245 cells added, 718 removed), proved equal to the patched synthesis, routed with 0 markers; setup -616.0 ps at SS (flow, extracted), SRAM to compare -389.6 ps, hold +17.1 and +4.9 ps | e8a683b, `make model`, `make test-home-eco`; 36145a4, bench `+test=hot_line`; 406360f, eco-t2 (runs/tile-eco.rst) |
+| stall-free forwarding change | no stall cycle | specified, model passes (16.6M states), 17 of 17 home cases on the patched RTL; same-chunk trials of the bench: 11 stall cycles frozen, 0 with forwarding; physical ECO of 1,907 cells added and 718 removed, proved equal to the patched synthesis, routed with 0 markers; tile with the change: SIGNOFF PASS, setup +8.0 ps at SS, hold +6.6 ps at FF | e8a683b, `make model`, `make test-home-eco`; 36145a4, bench `+test=hot_line`; fcb2701, eco-t4, so_eco4 |
 
 The tile figures marked sign-off come from `signoff run signoff/cta_tile.toml`
 on the routed tile after its hold ECO (runs/tile-route.rst, runs/signoff.csv). Figures of the
@@ -119,14 +119,13 @@ own checks come from the scripts in `scripts/checks/` (doc/checks.rst).
 
 ## Release
 
-Release 1.0 has not been made: neither level of the forwarding change, nor
-the frozen top level, is signed off. Closed: the RTL and its verification at
-both levels, the frozen tile (SIGNOFF PASS), the forwarding change's
-specification, model, review, testbench and patch, and the hand-off and
-integration notes. Open: the route of the flow's own top level, its
-final-stage repairs, and its sign-off classes (`signoff/pending`), the forwarding change's setup at
-SS, the sign-off of the change at both levels, and one `make signoff` from a
-clean checkout.
+Release 1.0 has not been made: the frozen top level, and the top level
+with the forwarding change, are not signed off. Closed: the RTL and its
+verification at both levels, the frozen tile (SIGNOFF PASS), the forwarding
+change's specification, model, review, testbench and patch, the tile with
+the change (SIGNOFF PASS, so_eco4), and the hand-off and integration notes. Open: the route of the flow's own top level, its
+final-stage repairs, and its sign-off classes (`signoff/pending`), the top level with the changed
+tile, and one `make signoff` from a clean checkout.
 
 ## Documents
 
