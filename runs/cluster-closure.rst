@@ -521,3 +521,42 @@ router's clock estimate is within about 40 ps of the tree's (Section 15),
 so the next pass can repair at the global route again, ahead of detailed
 routing, where the earlier objection to it (its clock 118 ps late,
 Section 10) no longer holds.
+
+17 The wire estimate against cl-r18's extraction
+================================================
+
+On cl-r18's routed top, timed at SS in the functional mode, 6,410 pins of
+2,736 nets miss the slew limit with the extracted parasitics and 66 with
+the placement estimate at the platform's wire resistance and capacitance,
+the one that every stage up to the tree repairs on. Most of the missing
+nets are repair buffers (BUFx3 to BUFx12) that drive 150 to 270 um of the
+crossbar's record buses and the configuration network's write data to two
+or three loads. On one of them (net45445, BUFx3 to two tiles' cfg_wdata[31],
+271 um between its pins) the extraction reads 86.3 fF, 18.1 fF of it
+coupling to a single neighbour, against about 47 fF of wire estimated, and
+4.5 kohm against about 8.8 kohm: the net runs on M4 to M7, but beside
+other bits of its bus the whole way. Scaling the estimate's wire
+resistance and capacitance together on the same database (run drv-c1, a
+scratch script in one session) flags the pins below.
+
+====== ============= =================================
+scale  pins flagged  extracted misses among them
+====== ============= =================================
+1.00   66            64 of 6,410
+1.25   1,100         931
+1.50   6,268         4,497 (70%)
+1.75   10,269        5,533 (86%)
+2.00   13,262        5,864 (91%)
+====== ============= =================================
+
+Capacitance alone at 1.5, 1.75 and 2.0 times flags 1,434, 2,255 and 5,230
+pins (1,166, 1,745 and 3,431 of the misses), so the longer routes count as
+well as the coupling. The route stage now repairs the design rules ahead
+of global routing on the estimate at 1.75 times (``grt_repair.tcl``), then
+what the global router's parasitics still show, with the route's
+obstructions in place, and the final stage repairs the rest on the
+extracted routes. On the flow's tree of commit 94370d7 the first repair
+found 10,531 slew pins at 1.75 times and inserted 5,594 buffers in 3,778
+nets and resized 712 cells (0.9% of the cell area)
+(run cl-r21). Its global route was stopped in its twelfth round of rip-up
+for the reason of Section 18.

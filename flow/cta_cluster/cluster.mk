@@ -81,7 +81,7 @@ $(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_STAMPS)/cts
 
 # Global and detailed routing, antenna repair and filler cells
 $(CLUSTER_STAMPS)/route: $(CLUSTER_RESULTS)/4_cts.odb FORCE
-	$(call update_stamp,$(CLUSTER_RESULTS)/4_cts.odb flow/cta_cluster/config.mk flow/cta_cluster/grt_open.tcl flow/cta_cluster/grt_close.tcl flow/cta_cluster/grt_layers.tcl flow/cta_cluster/legalize.tcl,$(CLUSTER_SETTINGS))
+	$(call update_stamp,$(CLUSTER_RESULTS)/4_cts.odb flow/cta_cluster/config.mk flow/cta_cluster/grt_open.tcl flow/cta_cluster/grt_close.tcl flow/cta_cluster/grt_layers.tcl flow/cta_cluster/grt_repair.tcl flow/cta_cluster/legalize.tcl,$(CLUSTER_SETTINGS))
 
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route
 	$(CLUSTER_ORFS) do-route
@@ -91,7 +91,7 @@ $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route
 # the routed tile merged in, and the extracted timing of both modes at both
 # corners
 $(CLUSTER_STAMPS)/gds: $(CLUSTER_RESULTS)/5_route.odb FORCE
-	$(call update_stamp,$(CLUSTER_RESULTS)/5_route.odb $(TILE_GDS) flow/cta_cluster/config.mk flow/cta_cluster/final.tcl flow/cta_cluster/eco_drv.tcl flow/cta_cluster/grt_open.tcl flow/cta_cluster/grt_close.tcl flow/cta_cluster/grt_layers.tcl constraints/cta_cluster.sdc flow/lib/eco_hold.tcl flow/lib/routed_timing.tcl,$(CLUSTER_SETTINGS))
+	$(call update_stamp,$(CLUSTER_RESULTS)/5_route.odb $(TILE_GDS) flow/cta_cluster/config.mk flow/cta_cluster/final.tcl flow/cta_cluster/eco_drv.tcl flow/cta_cluster/grt_open.tcl flow/cta_cluster/grt_close.tcl flow/cta_cluster/grt_layers.tcl flow/cta_cluster/grt_repair.tcl constraints/cta_cluster.sdc flow/cta_cluster/eco_hold.tcl flow/lib/routed_timing.tcl,$(CLUSTER_SETTINGS))
 
 # The ECOs' incremental routes use the route stage's layers: the design-rule
 # repair its hooks, the hold ECO their layers as its FASTROUTE_TCL.
@@ -108,7 +108,7 @@ $(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_STAMPS)/gds
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cta_cluster/eco_drv.tcl RUN_LOG_NAME_STEM=6_eco_drv \
 	  ECO_SDC_FILE=$(CURDIR)/constraints/cta_cluster.sdc $(CLUSTER_ECO_GRT)
 	for step in $(CLUSTER_ECO_HOLD_STEPS); do \
-	  $(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_$$step \
+	  $(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cta_cluster/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_$$step \
 	    ECO_STEP=$$step ECO_SDC_FILE=$(CURDIR)/constraints/cta_cluster.sdc $(CLUSTER_ECO_GRT) || exit 1; \
 	done
 	$(CLUSTER_ORFS) do-gds

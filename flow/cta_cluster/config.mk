@@ -63,8 +63,10 @@ export TILE_ORIGIN       = 30.672 9.18
 export TILE_PITCH        = 181.872 147.42
 export TAPCELL_TCL       = $(PROJECT_DIR)/flow/cta_cluster/floorplan.tcl
 export PDN_TCL           = $(PROJECT_DIR)/flow/cta_cluster/pdn.tcl
+# Signals and clocks route on M2 to M7; M8 and M9 carry the grid alone
+# (spec Section 10.2).
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M8
+export MAX_ROUTING_LAYER = M7
 
 # Port buffers are inserted and placed by the floorplan script.
 export DONT_BUFFER_PORTS = 1
@@ -73,8 +75,8 @@ export PORT_BUFFER_CELL  = BUFx4_ASAP7_75t_R
 # Supply straps as width, spacing, pitch and offset to the first centre line.
 # M5 repeats the tile's grid in the strips and channels, and M6 has half its
 # pairs there (spec Section 11.1). M9 carries no signals, so its mesh is
-# dense over everything; M8 has narrow straps over the strips and channels,
-# between which signals run. Each M8 strap (VDD 2.95 to 3.45 um, VSS 7.0 to
+# dense over everything; M8 has narrow straps over the strips and channels.
+# Each M8 strap (VDD 2.95 to 3.45 um, VSS 7.0 to
 # 7.5 um in each 10.8 um) lies between the M6 pairs (0.37 to 1.04 um in each
 # 10.8 um), because pdngen drops a via stack whose M6 cut would land on the
 # other net's strap. The M8 straps are narrow so that their via stacks block

@@ -40,14 +40,26 @@ proc violators {} {
 set block [ord::get_db_block]
 lassign [violators] slew_before cap_before
 
+# A routed top without misses is left as it is, since even an unchanged
+# database costs a pass of the detailed router.
+if {$slew_before + $cap_before == 0} {
+  set channel [open $report w]
+  puts $channel "design rules at SS on extracted parasitics: slew 0 pins, capacitance 0 pins; nothing repaired, the database is unchanged"
+  close $channel
+  puts [exec cat $report]
+  exit
+}
+
 # Cells and masters before the repair, to find what it adds and resizes
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The route stage's layers, obstructions and legalizer limits
+# The route stage's layers, obstructions and legalizer limits, without the
+# route stage's own repair
 remove_fillers
+set ::cta_eco 1
 source $::env(ECO_GRT_OPEN)
 global_route -start_incremental
 repair_design -verbose
