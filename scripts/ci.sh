@@ -36,20 +36,21 @@ step() {
 
 # ------------------------------------------------------------------------------
 # Function lanes: lock, design description, bench and coverage at both levels,
-# the home cases, and the mutant draws, which take longest, in lanes of their own
+# the home cases and the tile's mutant draw in one lane, and the cluster's
+# mutant draw, which takes longest, in a lane of its own
 # ------------------------------------------------------------------------------
 
-cluster_lane() {
-  step cluster cluster_function signoff run signoff/cta_cluster.toml -j 3 \
+# The function checks of both levels share one lane of three cores, which
+# ends (about 15 minutes) before the flow lane, so that the machine's 15
+# cores are not oversubscribed while the tile is placed on eight.
+function_lane() {
+  step function cluster_function signoff run signoff/cta_cluster.toml -j 3 \
     --only lock,design,bench,coverage --out "$out/cluster_function"
-  step cluster tile_mutants signoff run signoff/cta_tile.toml -j 3 \
-    --only mutants --out "$out/tile_mutants"
-}
-
-tile_lane() {
-  step tile tile_function signoff run signoff/cta_tile.toml -j 3 \
+  step function tile_function signoff run signoff/cta_tile.toml -j 3 \
     --only lock,design,bench,coverage --out "$out/tile_function"
-  step tile home_cases make --no-print-directory test-home
+  step function tile_mutants signoff run signoff/cta_tile.toml -j 3 \
+    --only mutants --out "$out/tile_mutants"
+  step function home_cases make --no-print-directory test-home
 }
 
 mutant_lane() {
@@ -86,7 +87,7 @@ flow_lane() {
 }
 
 pids=""
-for lane in cluster_lane tile_lane mutant_lane flow_lane; do
+for lane in function_lane mutant_lane flow_lane; do
   $lane &
   pids="$pids $!"
 done
@@ -98,7 +99,7 @@ done
 # Verdict
 # ------------------------------------------------------------------------------
 
-cat "$out"/{cluster,tile,mutants,flow,top}.summary
+cat "$out"/{function,mutants,flow,top}.summary
 passed=$(cat "$out"/*.summary | grep -c '^PASS')
 failed=$(cat "$out"/*.summary | grep -c '^FAIL')
 expected=13
