@@ -25,15 +25,14 @@ item                        value                                               
 die area                    747.792 x 373.14 um, 279,032 um2, 2.004 to 1, core     spec Section 10.2
                             1.08 um inside the edge
 tiles                       two rows of four, orientation R0, 170 x 135.54 um each spec Sections 10.1, 10.2
-signal routing              M2 to M8 by the router, M1 in the cells                flow settings, spec 10.2
-supply layers               M8 and M9 mesh over the whole outline; M8 also carries spec Section 11.1
-                            signals between its straps over the strips
+signal routing              M2 to M7 by the router, M1 in the cells                flow settings, spec 10.2
+supply layers               M8 and M9 mesh over the whole outline                  spec Section 11.1
 supply pins                 ``VDD`` and ``VSS`` on M9                              power grid script
 cells                       59,033 top-level cells and eight tiles of 47,275       runs cl-r8 and tile-r7
 =========================== ====================================================== ============================
 
-The tiles route M1 to M6, and the top level uses M7 and M8 over them. M9
-holds only supply straps; die-level routing over the cluster is not yet
+The tiles route M1 to M6, and the top level uses M7 over them. M8 and M9
+hold only supply straps; die-level routing over the cluster is not yet
 specified. The forwarding change of
 specification Section 9 keeps the tile's outline, pins and ports, so these
 notes hold for both builds.

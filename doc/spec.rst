@@ -758,16 +758,16 @@ middle. Each stage A register drives its record bit to the eight selects, so
 8 x 169 = 1,352 record signals cross the middle (bit 6 of the record is not
 carried). The order FIFOs, the allocator and the select enables add about as
 many again, and a global route of the cluster placed at a density of 0.55
-counted 2,494 nets across the middle of the strip. M2, M4, M6 and M8 run
-east-west for signals there, which gives 1/0.036 + 1/0.048 + 1/0.064 +
-1/0.08 = 76 tracks per um. The global router keeps half of M2's, so that
-the cells' pins stay reachable, and 85% of the others; the supply straps
-take 7% of M6 and 9% of M8. That leaves about 54 tracks per um, so
-79.92 um holds the 2,494 nets at 58% of its tracks. The strip is one row
-less than 80 um, so that the core is a whole number of rows. Signals ran
-on M2 to M7 alone until run cl-r16, where the first round of detailed
-routing on M2 to M8 left about 40% fewer markers than on M2 to M7
-(runs/cluster-closure.rst, Section 12).
+counted 2,494 nets across the middle of the strip. The top level routes
+signals on M2 to M7, and M8 and M9 carry the grid alone. M2, M4 and M6 run
+east-west, which gives 1/0.036 + 1/0.048 + 1/0.064 = 64 tracks per um. The
+global router keeps 70% of M2's, so that the cells' pins stay reachable,
+and 90% of M4's and M6's, and the supply straps take 7% of M6. That leaves
+about 51 tracks per um, so 79.92 um holds the 2,494 nets at 61% of its
+tracks. The strip is one row less than 80 um, so that the core is a whole
+number of rows. With more of M2 and M3 held back (50% and 35%), the middle
+of the strip still overflowed along its south edge after ten rounds of the
+global router's rip-up (runs/cluster-closure.rst, Section 18).
 
 A back-row tile reaches its mesh-stop buffers on M7 over its front-row
 neighbour, and a front-row tile reaches the crossbar strip on M7 over its
@@ -854,10 +854,10 @@ pins are its M6 straps: 25 pairs at a pitch of 5.4 um, each strap 0.288 um
 wide and running from 1.08 to 168.912 um across the tile (VSS at
 y = 1.449 + 5.4k um, VDD 0.384 um above it). The top level repeats the
 tile's rails and M5 straps in its strips and channels, keeps every second
-M6 pair there, and carries a mesh on M8 and M9. M9 holds no signals and is
-dense; over the strips and channels M8's straps are narrow, and signals run
-on M8 between them. Over the tiles M8 carries no signals. The straps of the
-top level are listed below (widths and pitches per net, in um).
+M6 pair there, and carries a mesh on M8 and M9, which hold no signals. M9
+is dense, and over the strips and channels M8's straps are narrow. The
+straps of the top level are listed below (widths and pitches per net, in
+um).
 
 =========== ============================ ======= ======= ====================================
 layer       where                        width   pitch   role
@@ -886,13 +886,6 @@ against 9.32 mV (1.33%; run cl-pdn2) at the worst cell (run cl-pdn5, Section 11.
 stays at 5.4 um: with its straps at 10.8 um as well, the clock delay
 buffers beside tile 5, which stand in one place, drop 14.35 mV (2.05%;
 run cl-pdn4), over the top level's share.
-
-Over a tile the M8 straps are 1.6 um wide, 1.0 um apart and 5.4 um in
-pitch. A wire beside a strap 1 um wide or more must keep 1.0 um of spacing
-once it runs 1.8 um along it, so the gaps of 1.0 and 1.2 um hold no signal
-track: in the second round of detailed routing of run cl-r17, 1,240 of its
-1,407 markers on M8 were such spacings over the tiles. The global router
-therefore has M8 closed over the tiles, and signals cross a tile on M7.
 
 11.2 Straps over the tiles
 --------------------------

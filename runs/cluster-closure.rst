@@ -560,3 +560,73 @@ found 10,531 slew pins at 1.75 times and inserted 5,594 buffers in 3,778
 nets and resized 712 cells (0.9% of the cell area)
 (run cl-r21). Its global route was stopped in its twelfth round of rip-up
 for the reason of Section 18.
+
+18 Signals back on M2 to M7
+===========================
+
+The top level routes signals on M1 to M7, and M8 and M9 carry the grid
+alone (spec Section 10.2). Runs cl-r16 to cl-r21 had M8 open to signals
+between the strips' supply straps. Sign-off's routing, lvs and drc checks
+were run on cl-r18's routed top (run so_r18, ``--only routing,drc,lvs`` at
+``-j 4``): lvs passes every item but the pending row of run so_cl4, which
+no longer fails, and the routing check fails on the layer rule alone:
+
+.. code-block:: text
+
+   fail top_layer: 2937 nets above M7: _06367_ on M8 at 337.040 324.036 um,
+   _06414_ on M8 at 360.272 324.756 um, ... and 2932 more
+
+The flow therefore routes M2 to M7 again (commit 82ca914). The global
+router gets M9 as its top layer and obstructions over the whole die on M8
+and M9, which keeps M7 open over the tiles, and the detailed router gets M2
+to M7. With M8 closed, only M2, M4 and M6 run east-west in the crossbar
+strip, and the derating of M2 and M3 that helped detailed routing in run
+cl-r16 no longer fits. Three global routes of the flow's tree of commit
+94370d7, each with the route stage's repair of Section 17 (5,594 buffers),
+compare the derating, counted in violations of the router's congestion
+report after each fifth round of rip-up.
+
+======== ==== ==== ======= ======= ======= ======= ===========
+run      M2   M3   M4-M7   round 5 round 10 round 15 end
+======== ==== ==== ======= ======= ======= ======= ===========
+cl-r22a  50%  35%  15%     9,183   859     --      --
+cl-r22b  40%  28%  12%     4,591   230     --      --
+cl-r22c  30%  20%  10%     2,792   27      39      --
+cl-r20   50%  35%  15%     2,747   12      4       0 (19)
+======== ==== ==== ======= ======= ======= ======= ===========
+
+Run cl-r20 (no repair ahead of routing, M8 open over the strips) is given
+for comparison. In every run the overflow of the fifth round lies over the
+back-row tiles, where only M7 runs north-south for signals, and in
+cl-r22a and cl-r22b also in the middle of the crossbar strip (x 300 to
+500 um). After ten rounds it stays at the strip's south edge in the middle
+of the die (x 300 to 400 um, y 280 to 320 um), where the gcells that the
+tiles' north edge cuts have no free horizontal track. The flow takes cl-r22c's
+derating (run cl-r23, from synthesis with the new layer range).
+
+19 The hold ECO on a routed top
+===============================
+
+The final stage's hold ECO had never run on the top level. On a copy of
+cl-r18's routed database (run cl-r18h, 4 threads, without the design-rule
+repair) its swap step stopped at the first output port among the
+endpoints:
+
+.. code-block:: text
+
+   [WARNING STA-0363] pin 'ms0_req_data[99]' not found.
+   [ERROR STA-0511] find_timing_paths command failed.
+
+The tile's ECO script, which the frozen tile's database is built from and
+which therefore stays as it is, finds endpoints as cell pins only. The top
+level now has its own copy (``flow/cta_cluster/eco_hold.tcl``), which times
+a port endpoint and swaps its path's stages but gives it no delay cell. On
+cl-r18, with hold at -247.6 ps at FF over 2,601 endpoints, the plan took
+the 2,006 worst, the swap step changed 268 cells, 891 of the endpoints were
+output ports left without a delay cell, and of 1,115 delay cells the trim
+step kept 915 and dropped 200 whose paths already missed setup (a crossbar
+FIFO's storage at -296 to -332 ps). The incremental detailed route of those
+cells ran through the whole die as a full route does: 30% of its first
+round with 2,479 markers after 26 minutes on 4 threads, when it was
+stopped. An ECO route of the top therefore costs about as much as its
+first route, and the route stage must leave the final stage little to do.

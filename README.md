@@ -45,20 +45,25 @@ so the tree now uses M6's (run cl-r12: -18.9 ps at SS, all at mesh-stop
 inputs of one back-row tile). Global routing now ends with no overflow
 after its stock rounds, without the first pass's workarounds. Opening M8
 to signals between the strips' supply straps, derating M2 and M3 in the
-global router, and closing M8 to it over the tiles, whose 1.6 um straps
-leave no legal track between them, took detailed routing of cl-r12's tree
-to the end without markers after seven rounds in 2 hours 11 minutes (run
-cl-r18, with the strips' M5 and M6 straps at 10.8 um; the flow keeps M5 at
-5.4 um for the drop). That route's extracted timing misses setup by 586.0
-ps at SS and hold by 247.6 ps at FF, because the register tree's nets were
-routed about twice their estimated length on M4 to M8 and the registers'
-clock arrives 240 ps later than the tree was built for; the flow now keeps
-clock nets on M6 to M8, which brings the global route's figure from 1,132.2
-to 943.8 ps against 903.6 ps estimated (runs cl-r19, cl-r20; Sections 14
-and 15). No route of the flow's own tree has run to its end. The route
-stage no longer repairs at the global router's parasitics (over two hours,
-and misled by its clock estimate); the final stage repairs design rules on
-extracted parasitics instead. The grid has M7
+global router, and closing M8 to it over the tiles took detailed routing
+of cl-r12's tree to the end without markers after seven rounds (run
+cl-r18), but broke the top level's layer rule (signals on M2 to M7, M8 and
+M9 for the grid alone; spec Section 10.2): sign-off's routing check on
+cl-r18 finds 2,937 nets above M7 (run so_r18, where lvs passes). The flow
+routes M2 to M7 again, with M8 and M9 closed to the global router and M2
+and M3 derated by 30% and 20% (runs cl-r22a to cl-r22c,
+runs/cluster-closure.rst Section 18). cl-r18's extracted timing missed
+setup by 586.0 ps at SS and hold by 247.6 ps at FF, because its register
+tree was routed about twice its estimated length and the registers' clock
+arrived 240 ps later than the tree was built for; clock nets now stay on
+M6 and M7 (on M6 to M8, run cl-r20 brought the global route's figure from
+1,132.2 to 943.8 ps against 903.6 ps estimated). On cl-r18's routes 6,410
+pins miss the slew limit, against 66 on the placement estimate, mostly
+repair buffers driving long buses beside their neighbours, so the route
+stage now repairs design rules ahead of global routing on the estimate at
+1.75 times its wire resistance and capacitance, which flags 86% of those
+pins, and again on the global router's parasitics (Section 17). The flow's
+own tree has not yet been routed in detail. The grid has M7
 straps across every tile and a dense M8 and M9 mesh, estimated at 1.36% of
 drop at 40 um bumps with the strips' M6 pairs at 10.8 um, and sign-off now feeds it from those bumps (spec Section
 11). The scan hops are local, and with the new sign-off configuration equiv
@@ -77,8 +82,8 @@ integration (doc/integration.rst).
 
 ![Routed cluster](runs/cta_cluster_route.png)
 
-The routed cluster (run cl-r18, 747.792 x 373.14 um, no router markers, not
-signed off): two rows of four tiles,
+The routed cluster (run cl-r18, 747.792 x 373.14 um, no router markers,
+with signals on M8, which the layer rule does not allow, not signed off): two rows of four tiles,
 the crossbar strip along the north edge, the register block and clock roots
 in the west strip and the mesh-stop buffers in the south strip; M7 runs over
 the tiles (spec Section 10.2).
@@ -103,10 +108,10 @@ Targets against measured results:
 | top level setup WNS at placement, SS | no worse than -55 ps | +21.3 ps | bc52c31, cl-p7 |
 | top level cells | 34,000 planned (limit 1.5 times) | 44,518 at synthesis, 59,033 routed | 6045025; 3246d26, cl-r8 |
 | top level setup after the clock tree, SS | 0 | -90.1 ps (flow), hold +5.2 ps at FF; global route overflow 344 | 3246d26, cl-r8 |
-| top level setup after the clock tree, one corner a session | 0 | cl-r11: -28.3 ps at SS (3 endpoints), hold +6.8 ps at SS and +2.4 ps at FF, global route overflow 0; cl-r12 (clock wires estimated at M6): -18.9 ps at SS (94 mesh-stop inputs of u_tile4), hold +8.9 and +5.2 ps (placement estimate); cl-r19 (this pass's grid and placement): -23.7 ps at SS (38 endpoints), hold +7.6 and +4.3 ps | f23e664 and 350a5f0 on cl-r10's placement (b4ed678); 11ab782, cl-r19; `make cluster-cts-timing` |
+| top level setup after the clock tree, one corner a session | 0 | cl-r11: -28.3 ps at SS (3 endpoints), hold +6.8 ps at SS and +2.4 ps at FF, global route overflow 0; cl-r12 (clock wires estimated at M6): -18.9 ps at SS (94 mesh-stop inputs of u_tile4), hold +8.9 and +5.2 ps (placement estimate); cl-r19 (this pass's grid and placement): -23.7 ps at SS (38 endpoints), hold +7.6 and +4.3 ps; cl-r23 (signals on M2 to M7, from synthesis): -11.1 ps at SS (36 mesh-stop inputs of u_tile5), hold +13.3 and +1.5 ps | f23e664 and 350a5f0 on cl-r10's placement (b4ed678); 11ab782, cl-r19; 82ca914, cl-r23; `make cluster-cts-timing` |
 | top level slack, routed (sign-off) | 0 | setup -733.1 ps at SS, hold -221.6 ps at FF | 3767c3c, cl-r8, so_cl4 |
 | top level slack, routed (flow, extracted, one mode and corner a session) | 0 | setup -586.0 ps at SS, -313.5 ps at FF; hold -188.4 ps at SS, -247.6 ps at FF; before the final stage's repairs | 11ab782, cl-r18, `make cluster-routed-timing` |
-| top level DRC and LVS | clean | 1,489 router markers (sign-off's check); drc 14 of 17 rules fail on 570 of 2,850 windows; lvs 118 shorts; new layers and M8 closed over the tiles: 0 router markers after seven rounds (not yet checked by sign-off) | 3767c3c, cl-r8, so_cl4; 11ab782 (strips' M5 at 10.8 um), cl-r18 on cl-r12's tree |
+| top level DRC and LVS | clean | 1,489 router markers (sign-off's check); drc 14 of 17 rules fail on 570 of 2,850 windows; lvs 118 shorts; cl-r18 (M8 open to signals, M8 closed over the tiles): 0 router markers after seven rounds, lvs passes, routing fails only on 2,937 nets above M7 | 3767c3c, cl-r8, so_cl4; 11ab782 (strips' M5 at 10.8 um), cl-r18 on cl-r12's tree, so_r18 |
 | channels between tiles, outline | at most 12 um, about 2:1 | 11.872 and 11.880 um, 747.792 x 373.14 um (2.004:1) | 1b181ad, cl-r7, own check-targets |
 | record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | 3246d26, cl-r8, own check-record-latency on the routed top |
 | scan chains | every flop on a chain | tile 4 x 2,346; cluster 16 of 5,287 to 5,288, all shift | 3767c3c, tile-r7 and cl-r8, own check-scan-shift |
