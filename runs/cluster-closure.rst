@@ -584,14 +584,15 @@ strip, and the derating of M2 and M3 that helped detailed routing in run
 cl-r16 no longer fits. Three global routes of the flow's tree of commit
 94370d7, each with the route stage's repair of Section 17 (5,594 buffers),
 compare the derating, counted in violations of the router's congestion
-report after each fifth round of rip-up.
+report after each fifth round of rip-up; the last column is the router's
+total overflow at its end, with its rounds in parentheses.
 
 ======== ==== ==== ======= ======= ======= ======= ===========
 run      M2   M3   M4-M7   round 5 round 10 round 15 end
 ======== ==== ==== ======= ======= ======= ======= ===========
 cl-r22a  50%  35%  15%     9,183   859     --      --
-cl-r22b  40%  28%  12%     4,591   230     --      --
-cl-r22c  30%  20%  10%     2,792   27      39      --
+cl-r22b  40%  28%  12%     4,591   230     313     --
+cl-r22c  30%  20%  10%     2,792   27      39      904 (30)
 cl-r20   50%  35%  15%     2,747   12      4       0 (19)
 ======== ==== ==== ======= ======= ======= ======= ===========
 
@@ -601,8 +602,26 @@ back-row tiles, where only M7 runs north-south for signals, and in
 cl-r22a and cl-r22b also in the middle of the crossbar strip (x 300 to
 500 um). After ten rounds it stays at the strip's south edge in the middle
 of the die (x 300 to 400 um, y 280 to 320 um), where the gcells that the
-tiles' north edge cuts have no free horizontal track. The flow takes cl-r22c's
-derating (run cl-r23, from synthesis with the new layer range).
+tiles' north edge cuts have no free horizontal track. Runs cl-r22a and
+cl-r22b were stopped in their fourteenth and sixteenth rounds. Run cl-r22c
+stood at 25 after 25 rounds, and after its thirtieth the overflow had
+moved to the row channel where the column channel between the second and
+third columns meets it (x 550 to 650 um, y 140 to 170 um), on repair
+buffers' nets, the mesh-stop ports' buffer nets and tile 3's record
+inputs. The router then gave up (2 hours 4 minutes):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2482572        748291           30.14%             3 /  0 / 162
+   M4             2877296        923681           32.10%             3 /  0 / 166
+   M6             2152656        401230           18.64%             3 /  0 / 574
+   M7             3867375        215349            5.57%             1 /  0 /  2
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+All but 2 of the 904 lie on the three layers that run east-west, while M7
+carries 5.6% of its capacity. The flow took cl-r22c's derating
+for its own run from synthesis with the new layer range (run cl-r23).
 
 19 The hold ECO on a routed top
 ===============================

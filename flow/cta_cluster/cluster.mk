@@ -38,12 +38,13 @@ CLUSTER_SETTINGS := $(CLUSTER_CORES) $(DONT_USE_CELLS)
 TILE_GDS := $(TILE_RESULTS)/6_final.gds
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-gds cluster-image
-.PHONY: cluster-route-image
+.PHONY: cluster-grt cluster-route-image
 
 cluster-synth:     $(CLUSTER_RESULTS)/1_synth.odb
 cluster-floorplan: $(CLUSTER_RESULTS)/2_floorplan.odb
 cluster-place:     $(CLUSTER_RESULTS)/3_place.odb
 cluster-cts:       $(CLUSTER_RESULTS)/4_cts.odb
+cluster-grt:       $(CLUSTER_RESULTS)/5_1_grt.odb
 cluster-route:     $(CLUSTER_RESULTS)/5_route.odb
 cluster-gds:       $(CLUSTER_RESULTS)/6_final.gds
 
@@ -83,8 +84,13 @@ $(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_STAMPS)/cts
 $(CLUSTER_STAMPS)/route: $(CLUSTER_RESULTS)/4_cts.odb FORCE
 	$(call update_stamp,$(CLUSTER_RESULTS)/4_cts.odb flow/cta_cluster/config.mk flow/cta_cluster/grt_open.tcl flow/cta_cluster/grt_close.tcl flow/cta_cluster/grt_layers.tcl flow/cta_cluster/grt_repair.tcl flow/cta_cluster/legalize.tcl,$(CLUSTER_SETTINGS))
 
-$(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route
-	$(CLUSTER_ORFS) do-route
+# The global route is kept on its own, so that a detailed route that stops
+# starts again from it.
+$(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_STAMPS)/route
+	$(CLUSTER_ORFS) do-5_1_grt
+
+$(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_RESULTS)/5_1_grt.odb
+	$(CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database and report, the design rules repaired on extracted
 # parasitics, the hold ECO one corner a session as in the tile, the GDS with
