@@ -23,10 +23,15 @@
 #   1.75     10,269       5,533 (86%)
 #   2.00     13,262       5,864
 #
-# The repair ahead of global routing is made at 1.75, and what the global
-# router's parasitics still show is repaired on them after it, the rest on
-# the extracted routes in the final stage (eco_drv.tcl).
-set ::cta_wire_scale 1.75
+# At 1.75 times the repair inserted 5,594 buffers in 3,778 nets, and with
+# signals on M2 to M7 the global route still overflowed by 904 after 30
+# rounds (run cl-r22c). At 1.5 times, on the tree of run cl-r23, it
+# inserted 2,160 buffers in 1,702 nets, and the route with the same layers
+# and derating ended without overflow after 20 rounds (cl-r24f). The repair ahead of global
+# routing is therefore made at 1.5, what the global router's parasitics
+# still show (3,763 slew pins in cl-r24f) is repaired on them after it, and
+# the rest on the extracted routes in the final stage (eco_drv.tcl).
+set ::cta_wire_scale 1.5
 
 proc cta_repair_before_route {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
