@@ -623,6 +623,35 @@ All but 2 of the 904 lie on the three layers that run east-west, while M7
 carries 5.6% of its capacity. The flow took cl-r22c's derating
 for its own run from synthesis with the new layer range (run cl-r23).
 
+Run cl-r23 is the flow from synthesis with the new layer range and
+cl-r22c's derating (commit 82ca914). Its tree, timed one mode and corner a
+session on the placement estimate (``make cluster-cts-timing``), misses
+setup by 11.1 ps at SS at 36 mesh-stop inputs of u_tile5 and meets hold by
+13.3 ps at SS and 1.5 ps at FF; shift mode meets setup by 3,587.1 ps. Its
+global route and three scratch routes of its tree database compare the
+derating and the scale of the repair ahead of routing (cl-r23 on 8
+threads, the others on 4, the machine shared with other runs), in violations of the congestion report
+after each fifth round and the total overflow at the end.
+
+======== ==== ==== ===== ===== ======= ===== ===== ===== ===== ===========
+run      M2   M3   M4-M7 scale buffers r5    r10   r15   r20   end
+======== ==== ==== ===== ===== ======= ===== ===== ===== ===== ===========
+cl-r23   30%  20%  10%   1.75  5,594   2,896 25    36    30    --
+cl-r24d  15%  15%  15%   1.75  5,594   2,914 35    38    41    --
+cl-r24e  30%  20%  5%    1.75  5,594   2,441 21    14    8     0 (24)
+cl-r24f  30%  20%  10%   1.50  2,160   2,681 250   3     --    0 (20)
+======== ==== ==== ===== ===== ======= ===== ===== ===== ===== ===========
+
+Runs cl-r23 (25 after 25 rounds) and cl-r24d were stopped in their
+twenty-seventh and twenty-fifth rounds. Runs cl-r24e and cl-r24f ended
+without overflow in 1 hour 21 minutes and 1 hour 1 minute, with 2.499e6
+and 2.401e6 um of wire and M7 at 6.6% and 8.2% of its capacity. On their
+parasitics, 2,588 and 3,763 pins miss the slew limit at SS after the
+repair ahead of routing; the runs only counted them. The flow now repairs
+at 1.5 times ahead of routing with cl-r22c's derating, as in cl-r24f
+(commit e433455), and then on the global router's parasitics (run
+cl-r25).
+
 19 The hold ECO on a routed top
 ===============================
 

@@ -63,6 +63,17 @@ cl-r18  cluster  route    -586.0   -1,126,602 -247.6    0        0      --     -
 cl-r19  cluster  cts, 1c  -23.7    -156       +4.3      --       --     --     --         11ab782
 cl-r19  cluster  grt      --       --         --        0        --     --     --         80121e1
 cl-r20  cluster  grt      --       --         --        0        --     --     --         94370d7
+drv-c1  cluster  probe    --       --         --        --       --     --     --         before 82ca914
+cl-r21  cluster  grt      --       --         --        --       --     --     --         before 82ca914
+cl-r22a cluster  grt      --       --         --        --       --     --     --         before 82ca914
+cl-r22b cluster  grt      --       --         --        --       --     --     --         before 82ca914
+cl-r22c cluster  grt      --       --         --        904      --     --     --         before 82ca914
+cl-r18h cluster  ECO      --       --         --        --       --     --     --         before 82ca914
+cl-r23  cluster  cts, 1c  -11.1    -97        +1.5      --       --     --     --         82ca914
+cl-r23  cluster  grt      --       --         --        --       --     --     --         82ca914
+cl-r24d cluster  grt      --       --         --        --       --     --     --         before e433455
+cl-r24e cluster  grt      --       --         --        0        --     --     --         before e433455
+cl-r24f cluster  grt      --       --         --        0        --     --     --         before e433455
 ======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
 
 From the clock tree on, overflow is the global router's, DRC is the
@@ -115,7 +126,18 @@ parasitics, one mode and corner a session, before the final stage's
 repairs (``cluster-closure.rst`` Sections 13 and 14). Run cl-r19 is the
 flow's tree of commit 11ab782 (timed on the placement estimate) and its
 global route; cl-r20 is that global route with the clock nets on M6 to M8
-(Section 15).
+(Section 15). Run drv-c1 compares the placement estimate, scaled, with cl-r18's
+extracted slew misses (Section 17). Run cl-r21 is the flow's route of
+commit 94370d7's tree with the repair ahead of global routing, stopped in
+global routing once the layer rule was found broken. Sign-off's routing,
+drc and lvs checks ran on cl-r18 as run so_r18. Runs cl-r22a to cl-r22c
+route 94370d7's tree globally on M2 to M7 with three deratings (Section
+18); cl-r22a and cl-r22b were stopped, and cl-r22c's overflow is the
+router's at its end. Run cl-r18h is the top's hold ECO on a copy of
+cl-r18, stopped in its detailed route (Section 19). Run cl-r23 is the flow
+from synthesis on M2 to M7 (commit 82ca914), its tree timed one mode and
+corner a session; its global route was stopped in its twenty-seventh
+round, and cl-r24d to cl-r24f route its tree in scratch runs (Section 18).
 
 Area is standard-cell area without taps; in the tile the four SRAMs add
 6,224 um2, and the cluster's cells are counted without its eight tiles.

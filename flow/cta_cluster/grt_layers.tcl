@@ -24,7 +24,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # in the crossbar strip. After ten rounds of rip-up on the tree of commit
 # 94370d7, the congestion report listed 859 violations with M2 and M3
 # derated by 50% and 35% (run cl-r22a), 230 with 40% and 28% (cl-r22b), and
-# 27 with the values below (cl-r22c).
+# 27 with the values below (cl-r22c), which end without overflow once the
+# repair ahead of routing is made at 1.5 times the estimate (cl-r24f).
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10

@@ -51,8 +51,9 @@ cl-r18), but broke the top level's layer rule (signals on M2 to M7, M8 and
 M9 for the grid alone; spec Section 10.2): sign-off's routing check on
 cl-r18 finds 2,937 nets above M7 (run so_r18, where lvs passes). The flow
 routes M2 to M7 again, with M8 and M9 closed to the global router and M2
-and M3 derated by 30% and 20% (runs cl-r22a to cl-r22c,
-runs/cluster-closure.rst Section 18). cl-r18's extracted timing missed
+and M3 derated by 30% and 20%, and its global route of the flow's tree
+ends without overflow after 20 rounds (run cl-r24f; runs cl-r22a to
+cl-r24e, runs/cluster-closure.rst Section 18). cl-r18's extracted timing missed
 setup by 586.0 ps at SS and hold by 247.6 ps at FF, because its register
 tree was routed about twice its estimated length and the registers' clock
 arrived 240 ps later than the tree was built for; clock nets now stay on
@@ -61,9 +62,12 @@ M6 and M7 (on M6 to M8, run cl-r20 brought the global route's figure from
 pins miss the slew limit, against 66 on the placement estimate, mostly
 repair buffers driving long buses beside their neighbours, so the route
 stage now repairs design rules ahead of global routing on the estimate at
-1.75 times its wire resistance and capacitance, which flags 86% of those
-pins, and again on the global router's parasitics (Section 17). The flow's
-own tree has not yet been routed in detail. The grid has M7
+1.5 times its wire resistance and capacitance, which flags 70% of those
+pins (at 1.75 times, 86%, but the extra buffers made the global route
+overflow), and again on the global router's parasitics (Section 17). The
+flow's own tree has not yet been routed in detail, and the hold ECO of the
+final stage, now able to take output ports as endpoints, has not yet run
+to its end on a top level (Section 19). The grid has M7
 straps across every tile and a dense M8 and M9 mesh, estimated at 1.36% of
 drop at 40 um bumps with the strips' M6 pairs at 10.8 um, and sign-off now feeds it from those bumps (spec Section
 11). The scan hops are local, and with the new sign-off configuration equiv
