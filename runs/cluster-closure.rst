@@ -576,6 +576,18 @@ no longer fails, and the routing check fails on the layer rule alone:
    fail top_layer: 2937 nets above M7: _06367_ on M8 at 337.040 324.036 um,
    _06414_ on M8 at 360.272 324.756 um, ... and 2932 more
 
+Its drc check (4 hours 14 minutes, 570 of the die's 2,850 windows) fails
+two rules, both on M8, where signals ran beside the strips' straps:
+
+.. code-block:: text
+
+   fail rule/M8.S.4: 4 of 'Min. spacing between two M8' edges ... : 60nm'
+   fail rule/M8.S.5: 489 of 'Min. spacing between two M8' edges ... : 80nm'
+
+None of the 14 rules that run so_cl4 broke on cl-r8 (M6.W.2 640 times
+among them) fails on cl-r18, whose grid has the narrow M8 straps in the
+strips (spec Section 11.1).
+
 The flow therefore routes M2 to M7 again (commit 82ca914). The global
 router gets M9 as its top layer and obstructions over the whole die on M8
 and M9, which keeps M7 open over the tiles, and the detailed router gets M2

@@ -49,8 +49,9 @@ global router, and closing M8 to it over the tiles took detailed routing
 of cl-r12's tree to the end without markers after seven rounds (run
 cl-r18), but broke the top level's layer rule (signals on M2 to M7, M8 and
 M9 for the grid alone; spec Section 10.2): sign-off's routing check on
-cl-r18 finds 2,937 nets above M7 (run so_r18, where lvs passes). The flow
-routes M2 to M7 again, with M8 and M9 closed to the global router and M2
+cl-r18 finds 2,937 nets above M7 (run so_r18, where lvs passes and drc
+fails only two spacing rules on M8's signals). The flow routes M2 to M7
+again, with M8 and M9 closed to the global router and M2
 and M3 derated by 30% and 20%, and its global route of the flow's tree
 ends without overflow after 20 rounds (run cl-r24f; runs cl-r22a to
 cl-r24e, runs/cluster-closure.rst Section 18). cl-r18's extracted timing missed
@@ -115,7 +116,7 @@ Targets against measured results:
 | top level setup after the clock tree, one corner a session | 0 | cl-r11: -28.3 ps at SS (3 endpoints), hold +6.8 ps at SS and +2.4 ps at FF, global route overflow 0; cl-r12 (clock wires estimated at M6): -18.9 ps at SS (94 mesh-stop inputs of u_tile4), hold +8.9 and +5.2 ps (placement estimate); cl-r19 (this pass's grid and placement): -23.7 ps at SS (38 endpoints), hold +7.6 and +4.3 ps; cl-r23 (signals on M2 to M7, from synthesis): -11.1 ps at SS (36 mesh-stop inputs of u_tile5), hold +13.3 and +1.5 ps | f23e664 and 350a5f0 on cl-r10's placement (b4ed678); 11ab782, cl-r19; 82ca914, cl-r23; `make cluster-cts-timing` |
 | top level slack, routed (sign-off) | 0 | setup -733.1 ps at SS, hold -221.6 ps at FF | 3767c3c, cl-r8, so_cl4 |
 | top level slack, routed (flow, extracted, one mode and corner a session) | 0 | setup -586.0 ps at SS, -313.5 ps at FF; hold -188.4 ps at SS, -247.6 ps at FF; before the final stage's repairs | 11ab782, cl-r18, `make cluster-routed-timing` |
-| top level DRC and LVS | clean | 1,489 router markers (sign-off's check); drc 14 of 17 rules fail on 570 of 2,850 windows; lvs 118 shorts; cl-r18 (M8 open to signals, M8 closed over the tiles): 0 router markers after seven rounds, lvs passes, routing fails only on 2,937 nets above M7 | 3767c3c, cl-r8, so_cl4; 11ab782 (strips' M5 at 10.8 um), cl-r18 on cl-r12's tree, so_r18 |
+| top level DRC and LVS | clean | 1,489 router markers (sign-off's check); drc 14 of 17 rules fail on 570 of 2,850 windows; lvs 118 shorts; cl-r18 (M8 open to signals, M8 closed over the tiles): 0 router markers after seven rounds, lvs passes, drc fails only M8.S.4 (4) and M8.S.5 (489) on signals on M8, routing fails only on 2,937 nets above M7 | 3767c3c, cl-r8, so_cl4; 11ab782 (strips' M5 at 10.8 um), cl-r18 on cl-r12's tree, so_r18 |
 | channels between tiles, outline | at most 12 um, about 2:1 | 11.872 and 11.880 um, 747.792 x 373.14 um (2.004:1) | 1b181ad, cl-r7, own check-targets |
 | record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | 3246d26, cl-r8, own check-record-latency on the routed top |
 | scan chains | every flop on a chain | tile 4 x 2,346; cluster 16 of 5,287 to 5,288, all shift | 3767c3c, tile-r7 and cl-r8, own check-scan-shift |
