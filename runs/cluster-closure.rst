@@ -661,8 +661,20 @@ and 2.401e6 um of wire and M7 at 6.6% and 8.2% of its capacity. On their
 parasitics, 2,588 and 3,763 pins miss the slew limit at SS after the
 repair ahead of routing; the runs only counted them. The flow now repairs
 at 1.5 times ahead of routing with cl-r22c's derating, as in cl-r24f
-(commit e433455), and then on the global router's parasitics (run
-cl-r25).
+(commit e433455), and then on the global router's parasitics. Its route
+stage on cl-r23's tree (run cl-r25, ``make cluster-grt``, 8 threads)
+repeated cl-r24f's global route exactly (20 rounds, no overflow, 3,763
+slew pins). The repair on the router's parasitics then took 39 minutes for
+the first 53,000 of 62,502 nets, repairing 1,012 of them with 1,312
+buffers and 333 resized cells, and reported three nets with a single pin:
+
+.. code-block:: text
+
+   [WARNING RSZ-0104] Net net47562 only has one pin. Check if it is intended to be dangling.
+
+The run was still repairing when this record was written, so the stage's
+database, the repair's final counts and its incremental route are not
+known.
 
 19 The hold ECO on a routed top
 ===============================

@@ -74,6 +74,7 @@ cl-r23  cluster  grt      --       --         --        --       --     --     -
 cl-r24d cluster  grt      --       --         --        --       --     --     --         before e433455
 cl-r24e cluster  grt      --       --         --        0        --     --     --         before e433455
 cl-r24f cluster  grt      --       --         --        0        --     --     --         before e433455
+cl-r25  cluster  grt      --       --         --        0        --     --     --         e433455
 ======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
 
 From the clock tree on, overflow is the global router's, DRC is the
@@ -138,6 +139,9 @@ cl-r18, stopped in its detailed route (Section 19). Run cl-r23 is the flow
 from synthesis on M2 to M7 (commit 82ca914), its tree timed one mode and
 corner a session; its global route was stopped in its twenty-seventh
 round, and cl-r24d to cl-r24f route its tree in scratch runs (Section 18).
+Run cl-r25 is the flow's route stage on that tree with the repair at 1.5
+times; its overflow is that of the global route before the stage's repair
+on the router's parasitics, which had not ended at the time of writing.
 
 Area is standard-cell area without taps; in the tile the four SRAMs add
 6,224 um2, and the cluster's cells are counted without its eight tiles.
