@@ -111,18 +111,23 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route
 # voltage swaps on the final database, the hold ECO with delay cells and
 # incremental routing, and the GDS streamed after them
 $(TILE_STAMPS)/final: $(TILE_RESULTS)/5_route.odb FORCE
-	$(call update_stamp,$(TILE_RESULTS)/5_route.odb $(TILE_LATE_CONFIG) constraints/cta_tile.sdc flow/cta_tile/final.tcl flow/cta_tile/eco.tcl flow/lib/eco_hold.tcl flow/lib/report.tcl,$(TILE_SETTINGS))
+	$(call update_stamp,$(TILE_RESULTS)/5_route.odb $(TILE_LATE_CONFIG) constraints/cta_tile.sdc flow/cta_tile/final.tcl flow/cta_tile/eco.tcl flow/lib/eco_hold.tcl flow/lib/eco_route.tcl flow/lib/report.tcl,$(TILE_SETTINGS))
 
 # Each step of the hold ECO is a session with one corner loaded, as in
-# sign-off, and hands the next one a list of endpoints or cells.
+# sign-off, and hands the next one a list of endpoints or cells. A route
+# step that the detailed router stops names the delay cells to leave out
+# and runs again from the same database (flow/lib/eco_route.tcl).
 TILE_ECO_HOLD_STEPS := plan swap buffer trim route settle check_slow check_fast
 
 $(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/final
 	$(TILE_ORFS) do-finish
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cta_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	for step in $(TILE_ECO_HOLD_STEPS); do \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_$$step \
-	    ECO_STEP=$$step ECO_SDC_FILE=$(CURDIR)/constraints/cta_tile.sdc || exit 1; \
+	  for attempt in 1 2 3 4; do \
+	    $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_$$step \
+	      ECO_STEP=$$step ECO_SDC_FILE=$(CURDIR)/constraints/cta_tile.sdc && break; \
+	    test -f $(TILE_RESULTS)/6_eco_hold_again -a $$attempt -lt 4 || exit 1; \
+	  done; \
 	done
 	$(TILE_ORFS) do-gds
 
@@ -375,7 +380,7 @@ ECO_TILE_RUN = $(ECO_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cta_tile/eco_forwa
 ECO_TILE_STEPS := patch extract_ss extract_tt extract_ff frozen close check_slow check_fast
 
 $(ECO_TILE_STAMPS)/route: $(ECO_TILE_RESULTS)/eco_forward_patch.tcl $(ECO_TILE_FROZEN) FORCE
-	$(call update_stamp,$(ECO_TILE_RESULTS)/eco_forward_patch.tcl $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_LATE_CONFIG) constraints/cta_tile.sdc flow/cta_tile/eco_forward.tcl,$(ECO_TILE_SETTINGS) $(ECO_RESERVE_REACH) $(ECO_EXTRA_NETS))
+	$(call update_stamp,$(ECO_TILE_RESULTS)/eco_forward_patch.tcl $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_LATE_CONFIG) constraints/cta_tile.sdc flow/cta_tile/eco_forward.tcl flow/lib/eco_route.tcl,$(ECO_TILE_SETTINGS) $(ECO_RESERVE_REACH) $(ECO_EXTRA_NETS))
 
 ECO_TILE_SPEF := $(foreach corner,ss tt ff,$(ECO_TILE_RESULTS)/6_final_$(corner).spef)
 

@@ -9,6 +9,8 @@
 # and resized cells move, and only the nets on their pins are routed again.
 # The hold steps that follow extract the database again.
 
+source $::env(PROJECT_DIR)/flow/lib/eco_route.tcl
+
 set results $::env(RESULTS_DIR)
 set report  $::env(REPORTS_DIR)/6_eco_drv.txt
 
@@ -107,7 +109,7 @@ foreach net [dict keys $touched] {
 }
 global_route -end_incremental
 source $::env(ECO_GRT_CLOSE)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drv_drc.rpt -verbose 1
+eco_detailed_route $::env(REPORTS_DIR)/6_eco_drv_drc.rpt eco_take_back_nothing 2 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

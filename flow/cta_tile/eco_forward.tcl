@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PROJECT_DIR)/flow/lib/eco_route.tcl
 
 set step    $::env(ECO_STEP)
 set results $::env(RESULTS_DIR)
@@ -642,7 +643,8 @@ if {$step eq "patch"} {
   # Routing
   # Only the nets whose pins changed lose their wires. The detailed router
   # can stop on a pin without access on a net that was not touched
-  # (DRT-1231), so the nets named in ECO_EXTRA_NETS lose theirs too.
+  # (DRT-1231), so the nets named in ECO_EXTRA_NETS lose theirs too, and
+  # those of any further pins that it names (flow/lib/eco_route.tcl).
   foreach name [split [string trim [expr {[info exists ::env(ECO_EXTRA_NETS)] ? $::env(ECO_EXTRA_NETS) : ""}]]] {
     if {$name eq ""} continue
     set net [$block findNet $name]
@@ -663,10 +665,10 @@ if {$step eq "patch"} {
 
   # The markers are written after every iteration, so that a route that
   # stops converging shows where.
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_forward_drc.rpt -drc_report_iter_step 1 -verbose 1
+  eco_detailed_route $::env(REPORTS_DIR)/6_eco_forward_drc.rpt eco_take_back_nothing 2 -drc_report_iter_step 1 -verbose 1
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_forward_drc.rpt -verbose 1
+    eco_detailed_route $::env(REPORTS_DIR)/6_eco_forward_drc.rpt eco_take_back_nothing 2 -verbose 1
   }
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_forward_antennas.log
 

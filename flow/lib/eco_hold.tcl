@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PROJECT_DIR)/flow/lib/eco_route.tcl
 
 # Sign-off times each corner in a session of its own, and the port budgets
 # then count from that corner's own mean clock arrival. Two corners in one
@@ -15,6 +16,8 @@ set corner      [dict get {plan fast swap slow buffer fast trim slow route fast 
 set results     $::env(RESULTS_DIR)
 set plan_file   $results/6_eco_hold_plan.txt
 set budget_file $results/6_eco_hold_budget.txt
+set excluded_file $results/6_eco_hold_excluded.txt
+set again_file    $results/6_eco_hold_again
 
 # The swaps keep more setup than the delay cells, whose fast to slow ratio
 # is the better one.
@@ -97,6 +100,7 @@ proc summary {label} {
 # ------------------------------------------------------------------------------
 
 if {$step eq "plan"} {
+  file delete -force $excluded_file $again_file
   summary "ECO hold before"
   set pairs {}
   foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
@@ -167,6 +171,45 @@ proc add_delay_cell {name cell} {
   set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pin \
     -location [list $x $y] -buffer_name hold_eco -net_name hold_eco_net]]
   return [list $inst $net]
+}
+
+# An attempt of the route step that the detailed router stops (DRT-1231, a
+# pin without access) or leaves with markers names the delay cells there:
+# those within 3 um of an instance without access, and those with a pin on
+# a net of a marker. Their endpoints are written to the exclusion list, the
+# step stops without writing the database, and make runs it again from the
+# same database without them (at most four attempts). An endpoint left out
+# keeps the hold slack that the plan found, at or above 0 at the fast
+# corner wherever the plan's log shows no miss; the step's log names each.
+proc hold_stop_cells {status names added} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 3.0]
+  set cells {}
+  foreach name $names {
+    if {$status eq "access"} {
+      set inst [eco_find_inst $name]
+      if {$inst eq "NULL"} {
+        error "ECO hold route: no instance $name"
+      }
+      set box [$inst getBBox]
+      dict for {cell endpoint} $added {
+        set other [$cell getBBox]
+        if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach &&
+            [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
+          lappend cells $cell
+        }
+      }
+    } else {
+      set net [eco_find_net $name]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[dict exists $added [$iterm getInst]]} {
+          lappend cells [$iterm getInst]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
 }
 
 proc set_delay_cell {inst cell} {
@@ -245,19 +288,30 @@ if {$step eq "route"} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 
-  set added {}
+  file delete -force $again_file
+  set excluded {}
+  if {[file exists $excluded_file]} {
+    set channel [open $excluded_file]
+    set excluded [split [string trim [read $channel]] "\n"]
+    close $channel
+  }
+  set added [dict create]
   set touched {}
   foreach {name size} [read_pairs $results/6_eco_hold_cells.txt] {
+    if {$name in $excluded} {
+      puts "ECO hold route: $name left out by an earlier attempt"
+      continue
+    }
     lassign [add_delay_cell $name [lindex $delay_cells [expr {int($size)}]]] inst net
-    lappend added $inst
+    dict set added $inst $name
     lappend touched $net
   }
-  puts [format "ECO hold delay cells: %d" [llength $added]]
+  puts [format "ECO hold delay cells: %d, %d endpoints left out" [dict size $added] [llength $excluded]]
 
   # Only the new cells are legalized, the rest stay where they are routed.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -273,7 +327,26 @@ if {$step eq "route"} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_hold_drc.rpt -verbose 1
+  lassign [eco_route_once $::env(REPORTS_DIR)/6_eco_hold_drc.rpt -verbose 1] status names
+  puts "ECO hold route: $status [llength $names] [lrange $names 0 19]"
+  if {$status ne "clean"} {
+    set cells [hold_stop_cells $status $names $added]
+    if {[llength $cells]} {
+      set channel [open $excluded_file a]
+      foreach cell $cells {
+        puts "ECO hold route: [$cell getName] for [dict get $added $cell] to be left out"
+        puts $channel [dict get $added $cell]
+      }
+      close $channel
+      set channel [open $again_file w]
+      close $channel
+      error "ECO hold route: $status, [llength $cells] delay cells to be left out in the next attempt"
+    }
+    if {$status eq "access"} {
+      error "ECO hold route: pins without access and no delay cell near them: $names"
+    }
+    puts "ECO hold route: markers with no delay cell on their nets are left to sign-off's check"
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
