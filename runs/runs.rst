@@ -35,6 +35,8 @@ tile-r4 cta_tile GDS      +9.3     0          -6.2      0        0      47,123 7
 tile-r5 cta_tile ECO      +8.1     0          +1.0      0        0      47,208 7,261      a2388c8
 tile-r6 cta_tile ECO      +9.1     0          +7.0      0        0      47,275 7,267      c1bcc07
 tile-r7 cta_tile ECO      +9.1     0          +7.0      0        0      47,275 7,267      a3cdf13
+tile-r8 cta_tile ECO      --       --         --        0        --     --     --         546fff5
+tile-r9 cta_tile ECO      +10.6    0          +5.1      0        0      --     7,267      170a83a
 eco-t2  cta_tile ECO      -616.0   --         +4.9      0        0      --     --         406360f
 eco-t3  cta_tile ECO      -35.8    --         +6.3      0        0      --     --         before fcb2701
 eco-t4  cta_tile ECO      -4.1     --         +6.6      0        0      48,463 --         fcb2701
@@ -89,6 +91,9 @@ Runs eco-t2 to eco-t4 are the forwarding change on tile-r7, with the flow's
 extracted figures (``tile-eco.rst`` Sections 4, 5 and 7); eco-t4's worst
 path is the frozen tile's own (-3.4 ps there), and sign-off reads +8.0 ps on
 it (so_eco3).
+Runs tile-r8 and tile-r9 rebuilt the tile on a second machine; tile-r8
+stopped in its hold ECO's detailed route, and tile-r9's figures are the
+flow's checks, one corner a session (``tile-route.rst`` Section 5).
 Runs tile-c1 and tile-c2 stopped in repair (see ``tile-route.rst``). The
 cluster's cl-r3 and cl-r4 rows are after the clock tree without repair, with
 the overflow of an unfinished global route (see ``cluster-route.rst``). Runs cl-r7 and cl-r8

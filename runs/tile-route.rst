@@ -214,7 +214,94 @@ wire                     339,841 um, 493,275 vias
 The SRAMs have typical-only views, so the slack on their paths, the power
 and the drop are estimates.
 
-5 Not done
+5 tile-r8 and tile-r9: the tile rebuilt on a second machine
+===========================================================
+
+The build folder was lost with the machine it was on, and ``make
+tile-views`` rebuilt the tile from synthesis on a second machine of the
+same kind, with the same tools by name (run tile-r8, commit 546fff5, 8
+threads). Synthesis to placement took 10 minutes, and the stages up to the
+hold ECO 36 minutes. The result is not tile-r7's: the final stage's ECO
+made 46 swaps (43 in tile-r6), and the hold ECO planned 97 endpoints under
+its 7 ps margin, swapped 30 cells (31) and kept 69 delay cells (70). Its
+route step then stopped in the detailed router's second round, after the
+first had left 6 markers:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_home.row_age\[1\]\[192\]$_SDFFCE_PN0P_/SE does not have access point
+
+Four routes of that step's database in scratch sessions followed, each
+with the same 69 delay cells:
+
+================================================ ==============================
+change                                           result
+================================================ ==============================
+that pin's net (the scan enable) without wire,   6 markers after 64 rounds
+routed again in the same session
+one free site on either side of each delay cell  DRT-1231 again; 7 markers
+                                                 after routing again
+every wire destroyed, routed from the guides     6 markers after 64 rounds
+each delay cell half a micron beside its         DRT-1231 again; 6 markers
+flip-flop, in its row                            after routing from the guides
+================================================ ==============================
+
+Every marker lay on the net of a delay cell or on a net beside one:
+shorts of the scan-enable nets net7874 and net7665 on M2 to the nets of
+delay cells on the scan inputs of ``u_home.buffer_clamp_last[0][8]`` and
+``u_home.u_queue.slot_data[2][136]``, and an M2 spacing between
+``_01470_`` (the input of the delay cell on the scan input of
+``u_home.buffer_data[0][276]``) and ``_32102_`` at the pins of ``_61315_``.
+A first version that routed again in one session, taking back the delay
+cells on the markers' nets each round, crashed the router in its third
+route (signal 11 in ``FlexDR::guideTilesFlow``).
+
+The route step now routes once a session (commit 170a83a,
+``flow/lib/eco_route.tcl``). When the router stops on a pin without access
+or ends with markers, the delay cells within 3 um of that pin's cell or on
+a marker's net are named, their endpoints are written to an exclusion
+list, and make runs the step again from the same database without them,
+at most four times. Run tile-r9 (``make tile-views`` at that commit)
+repeated tile-r8 up to the route step; its first attempt named the delay
+cells on the scan inputs of ``u_home.buffer_data[0][276]`` and
+``u_home.buffer_clamp_last[0][8]``, whose hold at FF was 5.12 and 6.82 ps
+before the ECO, and its second attempt, with 67 delay cells, routed without
+markers in 4 rounds. The step's checks, one corner a session on the
+extracted routes:
+
+.. code-block:: text
+
+   ECO hold result (slow): setup 10.6 ps, hold 15.8 ps, hold misses 0
+   ECO hold result (fast): setup 128.0 ps, hold 5.1 ps, hold misses 0
+
+Its design area is 13,544 um2, of which the SRAMs take 6,224 (61%
+utilization in the final report).
+The whole sign-off run on tile-r9 (``signoff run signoff/cta_tile.toml
+--record``, run so_tile6, 4 cores) passed and wrote the tile's row of
+``runs/signoff.csv``; tile-r7's runs so_tile4 and so_tile5 stand for
+tile-r7 only.
+
+.. code-block:: text
+
+   SIGNOFF PASS cta_tile: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+======================== ==========================
+figure                   value
+======================== ==========================
+setup slack SS, TT, FF   +10.6, +91.9, +128.0 ps
+hold slack SS, TT, FF    +15.8, +11.1, +5.1 ps
+shift setup slack SS     +3.64 ns
+clock slew at TT         27.5 ps (limit 60)
+port skew                51.4 ps (limit 55.5)
+clock latency, skew      428 ps, 99.9 ps
+power, IR drop           27.5 mW, 0.21%
+cell area                7,267 um2
+utilization              60.5%
+wire                     339,813 um
+======================== ==========================
+
+6 Not done
 ==========
 
 ``tile-check-fault``, ``tile-flow-check``

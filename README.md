@@ -10,7 +10,7 @@ over a crossbar and holds the AXI4-Lite register block.
 
 ![Routed tile](runs/cta_tile_route.png)
 
-The routed tile (run tile-r7, 170 x 135.54 um): SRAM stacks at the west and east edges with
+The routed tile (run tile-r7, 170 x 135.54 um; tile-r9 has the same floorplan): SRAM stacks at the west and east edges with
 their pins facing the centre, mesh-stop pins on the south edge and all other
 pins on the north edge.
 
@@ -19,8 +19,13 @@ pins on the north edge.
 The design is not signed off. The RTL is frozen at commit 6045025
 (runs/runs.rst, Section 2), and the outlines derived from it are 170 x
 135.54 um for the tile and 747.792 x 373.14 um for the cluster (doc/spec.rst,
-Section 10). The tile passes its whole `signoff run` (SIGNOFF PASS, runs
-so_tile4 and so_tile5 on tile-r7). The top level's first full pass (run
+Section 10). The tile passes its whole `signoff run`: SIGNOFF PASS on tile-r7
+(runs so_tile4 and so_tile5) and, after the build folder was lost with its
+machine, on tile-r9, the tile rebuilt from the committed files on a second
+machine (run so_tile6, commit 170a83a). tile-r9 is not tile-r7: its hold
+ECO's detailed route stopped on a pin without access beside two of its
+delay cells, and the route step now leaves such cells out and routes again
+(runs/tile-route.rst, Section 5). The top level's first full pass (run
 cl-r8, commit 3246d26) is routed to GDS with its scan chains and clock tree,
 with the global router's overflow (344) left in place and 1,518 detailed
 routing markers after four rounds, so that its sign-off shows every open
@@ -101,12 +106,12 @@ Targets against measured results:
 | mutants caught, all and control draws | 26 of 30, 14 of 20 | cluster 28, 18; tile 26, 17 | 07fa958, runs/bench-mutants.rst |
 | line and branch coverage | 90%, 90% | cluster 99.81%, 99.02%; tile 99.72%, 99.65% | 07fa958, runs/bench-mutants.rst |
 | tile cells (estimate) | about 25,000 | 40,309 at synthesis, 47,275 placed | a3cdf13, tile-r7 |
-| tile setup slack, SS | 0 | +9.1 ps (sign-off) | a3cdf13, tile-r7 |
-| tile hold slack, SS and FF | 0 | +15.9 ps, +7.0 ps (sign-off) | a3cdf13, tile-r7 |
+| tile setup slack, SS | 0 | +10.6 ps (sign-off); tile-r7 +9.1 ps | 170a83a, tile-r9, so_tile6; a3cdf13, tile-r7 |
+| tile hold slack, SS and FF | 0 | +15.8 ps, +5.1 ps (sign-off); tile-r7 +15.9 ps, +7.0 ps | 170a83a, tile-r9, so_tile6; a3cdf13, tile-r7 |
 | tile SRAM to merge and compare slack at placement | at least 120 ps | 162.0 ps (estimate: typical-only SRAM view) | 8325372, tile-p5 |
 | tile utilization | 53% at the floorplan | 53.02% at synthesis, 60.5% routed (170 x 135.54 um) | a3cdf13, tile-r7, own check-targets |
-| tile clock slew at TT, port skew | 60 ps, 55.5 ps | 27.4 ps, 51.6 ps | a3cdf13, tile-r7 |
-| tile DRC and LVS | clean | 0 router markers, drc and lvs pass | a3cdf13, tile-r7 |
+| tile clock slew at TT, port skew | 60 ps, 55.5 ps | 27.5 ps, 51.4 ps | 170a83a, tile-r9, so_tile6 |
+| tile DRC and LVS | clean | 0 router markers, drc and lvs pass | 170a83a, tile-r9, so_tile6 |
 | static IR drop | tile 1%, top 2% | tile 0.22%; top 13.1%, at the node where each tile's current enters the top's grid; new grid 1.36% (estimate, analyze_power_grid at 40 um bumps) | a3cdf13, tile-r7; 3767c3c, cl-r8, so_cl4; cl-pdn5 on cl-r8 |
 | SLVT share | at most 28% | tile 0.76%, top 1.77% (routed) | 3767c3c, tile-r7 and cl-r8, own check-targets |
 | low-density area beside the SRAM pins | at least 2,000 um2 below 40% | 2,060 um2 at 12.7% and 10.2% | 90f78a9, tile-p3 |
