@@ -29,42 +29,42 @@ down to ``l``. Byte ``k`` of a 128-bit data field is bits ``[8k+7:8k]``.
 The cluster ports are listed below by interface. The edge column gives the
 side of the cluster outline on which the pins are placed.
 
-======================== ===== ====== ======= ======================================================
-port                     dir   width  clock   function
-======================== ===== ====== ======= ======================================================
-``clk``                  in    1      --      core clock, 1.111 ns
-``axi_phase``            in    1      clk     high in the clk cycle in which the system's AXI clock rises
-``rst_n``                in    1      clk     core reset, synchronous, active low
-``scan_en``              in    1      clk     scan shift enable
-``scan_in[15:0]``        in    16     clk     scan chain inputs
-``scan_out[15:0]``       out   16     clk     scan chain outputs
-``status[7:0]``          out   8      clk     bit i is high while tile i has counted an error
-``irq``                  out   1      clk     error interrupt, level
-``s_axi_aresetn``        in    1      clk_axi AXI4-Lite reset, synchronous, active low
-``s_axi_awvalid``        in    1      clk_axi write address valid
-``s_axi_awready``        out   1      clk_axi write address ready
-``s_axi_awaddr[11:0]``   in    12     clk_axi write byte address
-``s_axi_wvalid``         in    1      clk_axi write data valid
-``s_axi_wready``         out   1      clk_axi write data ready
-``s_axi_wdata[31:0]``    in    32     clk_axi write data
-``s_axi_wstrb[3:0]``     in    4      clk_axi write strobes
-``s_axi_bvalid``         out   1      clk_axi write response valid
-``s_axi_bready``         in    1      clk_axi write response ready
-``s_axi_bresp[1:0]``     out   2      clk_axi write response
-``s_axi_arvalid``        in    1      clk_axi read address valid
-``s_axi_arready``        out   1      clk_axi read address ready
-``s_axi_araddr[11:0]``   in    12     clk_axi read byte address
-``s_axi_rvalid``         out   1      clk_axi read data valid
-``s_axi_rready``         in    1      clk_axi read data ready
-``s_axi_rdata[31:0]``    out   32     clk_axi read data
-``s_axi_rresp[1:0]``     out   2      clk_axi read response
-``ms<i>_req_valid``      out   1      clk     request flit valid, tile i (i = 0 to 7)
-``ms<i>_req_data[191:0]``out   192    clk     request flit
-``ms<i>_req_credit``     in    1      clk     one request credit returned by the mesh stop
-``ms<i>_rsp_valid``      in    1      clk     response flit valid
-``ms<i>_rsp_data[143:0]``in    144    clk     response flit
-``ms<i>_rsp_credit``     out   1      clk     one response credit returned to the mesh stop
-======================== ===== ====== ======= ======================================================
+========================= === ===== ======= ===========================================================
+port                      dir width clock   function
+========================= === ===== ======= ===========================================================
+``clk``                   in  1     --      core clock, 1.111 ns
+``axi_phase``             in  1     clk     high in the clk cycle in which the system's AXI clock rises
+``rst_n``                 in  1     clk     core reset, synchronous, active low
+``scan_en``               in  1     clk     scan shift enable
+``scan_in[15:0]``         in  16    clk     scan chain inputs
+``scan_out[15:0]``        out 16    clk     scan chain outputs
+``status[7:0]``           out 8     clk     bit i is high while tile i has counted an error
+``irq``                   out 1     clk     error interrupt, level
+``s_axi_aresetn``         in  1     clk_axi AXI4-Lite reset, synchronous, active low
+``s_axi_awvalid``         in  1     clk_axi write address valid
+``s_axi_awready``         out 1     clk_axi write address ready
+``s_axi_awaddr[11:0]``    in  12    clk_axi write byte address
+``s_axi_wvalid``          in  1     clk_axi write data valid
+``s_axi_wready``          out 1     clk_axi write data ready
+``s_axi_wdata[31:0]``     in  32    clk_axi write data
+``s_axi_wstrb[3:0]``      in  4     clk_axi write strobes
+``s_axi_bvalid``          out 1     clk_axi write response valid
+``s_axi_bready``          in  1     clk_axi write response ready
+``s_axi_bresp[1:0]``      out 2     clk_axi write response
+``s_axi_arvalid``         in  1     clk_axi read address valid
+``s_axi_arready``         out 1     clk_axi read address ready
+``s_axi_araddr[11:0]``    in  12    clk_axi read byte address
+``s_axi_rvalid``          out 1     clk_axi read data valid
+``s_axi_rready``          in  1     clk_axi read data ready
+``s_axi_rdata[31:0]``     out 32    clk_axi read data
+``s_axi_rresp[1:0]``      out 2     clk_axi read response
+``ms<i>_req_valid``       out 1     clk     request flit valid, tile i (i = 0 to 7)
+``ms<i>_req_data[191:0]`` out 192   clk     request flit
+``ms<i>_req_credit``      in  1     clk     one request credit returned by the mesh stop
+``ms<i>_rsp_valid``       in  1     clk     response flit valid
+``ms<i>_rsp_data[143:0]`` in  144   clk     response flit
+``ms<i>_rsp_credit``      out 1     clk     one response credit returned to the mesh stop
+========================= === ===== ======= ===========================================================
 
 The clock, reset, AXI4-Lite, status, interrupt and scan pins are on the west
 edge. The mesh-stop pins are on the south edge, each tile's group below its
@@ -101,16 +101,16 @@ each output with 4 fF.
 A tile sends one request flit in each cycle in which ``ms<i>_req_valid`` is
 high. The request flit is laid out as follows.
 
-=========== ======= ===========================================================
-field       bits    content
-=========== ======= ===========================================================
-type        [1:0]   ``01`` load, ``10`` store; other codes are never sent
-address     [41:2]  physical address of the lowest byte in the mask
-mask        [57:42] byte mask within the 16-byte chunk; bit k is byte k
-tag         [62:58] ``{generation, thread, entry[2:0]}`` (Section 3.7)
+=========== ======== ===========================================================
+field       bits     content
+=========== ======== ===========================================================
+type        [1:0]    ``01`` load, ``10`` store; other codes are never sent
+address     [41:2]   physical address of the lowest byte in the mask
+mask        [57:42]  byte mask within the 16-byte chunk; bit k is byte k
+tag         [62:58]  ``{generation, thread, entry[2:0]}`` (Section 3.7)
 data        [190:63] store data, byte k at ``[63+8k+7:63+8k]``; zero for a load
-parity      [191]   even parity over bits [190:0]
-=========== ======= ===========================================================
+parity      [191]    even parity over bits [190:0]
+=========== ======== ===========================================================
 
 The mask is contiguous: it covers bytes ``first`` to ``last`` of one chunk,
 with 1 to 16 bytes. Data bytes outside the mask are zero. The chunk address is

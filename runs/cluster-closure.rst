@@ -446,14 +446,14 @@ report and its routed timing (``make cluster-routed-timing`` on the
 folder, extraction one mode and corner a session) gave the figures below,
 before the design-rule repair and the hold ECO.
 
-============ ======================================= =======================================
-mode, corner setup                                   hold
-============ ======================================= =======================================
-func SS      -586.0 ps, 7,987 endpoints (TNS -1,127 ns) -188.4 ps, 1,533 endpoints
-func FF      -313.5 ps, 602 endpoints                -247.6 ps, 2,601 endpoints
-shift SS     +3,681.0 ps                             -188.4 ps, 1,530 endpoints
-shift FF     +4,297.5 ps                             -247.6 ps, 2,594 endpoints
-============ ======================================= =======================================
+============ ============================================ ==============================
+mode, corner setup                                        hold
+============ ============================================ ==============================
+func SS      -586.0 ps, 7,987 endpoints (TNS -1,127 ns)   -188.4 ps, 1,533 endpoints
+func FF      -313.5 ps, 602 endpoints                     -247.6 ps, 2,601 endpoints
+shift SS     +3,681.0 ps                                  -188.4 ps, 1,530 endpoints
+shift FF     +4,297.5 ps                                  -247.6 ps, 2,594 endpoints
+============ ============================================ ==============================
 
 The tree's stage estimated these registers' clock at 895.4 ps on average
 (794.3 to 1,002.3 ps) at SS, with its wires at M6's resistance; on the
@@ -599,14 +599,14 @@ compare the derating, counted in violations of the router's congestion
 report after each fifth round of rip-up; the last column is the router's
 total overflow at its end, with its rounds in parentheses.
 
-======== ==== ==== ======= ======= ======= ======= ===========
-run      M2   M3   M4-M7   round 5 round 10 round 15 end
-======== ==== ==== ======= ======= ======= ======= ===========
-cl-r22a  50%  35%  15%     9,183   859     --      --
-cl-r22b  40%  28%  12%     4,591   230     313     --
-cl-r22c  30%  20%  10%     2,792   27      39      904 (30)
-cl-r20   50%  35%  15%     2,747   12      4       0 (19)
-======== ==== ==== ======= ======= ======= ======= ===========
+======= === === ===== ======= ======== ======== ========
+run     M2  M3  M4-M7 round 5 round 10 round 15 end
+======= === === ===== ======= ======== ======== ========
+cl-r22a 50% 35% 15%   9,183   859      --       --
+cl-r22b 40% 28% 12%   4,591   230      313      --
+cl-r22c 30% 20% 10%   2,792   27       39       904 (30)
+cl-r20  50% 35% 15%   2,747   12       4        0 (19)
+======= === === ===== ======= ======== ======== ========
 
 Run cl-r20 (no repair ahead of routing, M8 open over the strips) is given
 for comparison. In every run the overflow of the fifth round lies over the
@@ -702,3 +702,50 @@ cells ran through the whole die as a full route does: 30% of its first
 round with 2,479 markers after 26 minutes on 4 threads, when it was
 stopped. An ECO route of the top therefore costs about as much as its
 first route, and the route stage must leave the final stage little to do.
+
+20 The flow on a second machine
+===============================
+
+The build folder was lost with its machine, and the whole flow ran again
+from the committed files on a second machine of the same kind: the tile
+first (runs tile-r8 and tile-r9, ``runs/tile-route.rst`` Section 5), whose
+hold ECO's route step had to change there (commit 170a83a; the tile's ECO
+script, which Section 19 kept as it was, now routes once a session and
+leaves out the delay cells that stop the router), and then the top level
+from synthesis on tile-r9's views (run cl-r26, ``make cluster-grt`` and
+``make cluster-route`` at commit 170a83a, 8 threads up to global routing
+and 14 for detailed routing). Synthesis to placement took 9 minutes and
+the clock tree 10.
+
+Its tree, timed one mode and corner a session on the placement estimate
+(``make cluster-cts-timing``), misses setup by 3.2 ps at SS at 7
+endpoints and meets hold by 12.9 ps at SS and 3.8 ps at FF; shift mode
+meets setup by 3,614.3 ps:
+
+.. code-block:: text
+
+   func slow: setup WNS -3.2 ps, TNS -0.010 ns (7 endpoints); hold WNS 12.9 ps, TNS 0.000 ns (0 endpoints)
+   func fast: setup WNS 102.5 ps, TNS 0.000 ns (0 endpoints); hold WNS 3.8 ps, TNS 0.000 ns (0 endpoints)
+   shift slow: setup WNS 3614.3 ps, TNS 0.000 ns (0 endpoints); hold WNS 12.9 ps, TNS 0.000 ns (0 endpoints)
+   shift fast: setup WNS 4408.7 ps, TNS 0.000 ns (0 endpoints); hold WNS 3.8 ps, TNS 0.000 ns (0 endpoints)
+
+The route stage's repair ahead of global routing found 6,231 slew pins at
+1.5 times the wire estimate and inserted 2,073 buffers in 1,666 nets
+(2,160 in cl-r24f on cl-r23's tree). The global route then ended without
+overflow, with the congestion report's violations at 2,683, 251 and 2
+after the fifth, tenth and fifteenth rounds (cl-r24f: 2,681, 250, 3), and
+M7 at 8.2% of its capacity:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2482562        687439           27.69%             0 /  0 /  0
+   M3             3437853        921091           26.79%             0 /  0 /  0
+   M4             2877296        857726           29.81%             0 /  0 /  0
+   M5             2766845        602670           21.78%             0 /  0 /  0
+   M6             2152656        415243           19.29%             0 /  0 /  0
+   M7             3867375        316204            8.18%             0 /  0 /  0
+   Total         17584587       3800373           21.61%             0 /  0 /  0
+
+On the global router's parasitics 3,769 pins missed the slew limit at SS,
+and the repair on them followed.

@@ -77,6 +77,8 @@ cl-r24d cluster  grt      --       --         --        --       --     --     -
 cl-r24e cluster  grt      --       --         --        0        --     --     --         before e433455
 cl-r24f cluster  grt      --       --         --        0        --     --     --         before e433455
 cl-r25  cluster  grt      --       --         --        0        --     --     --         e433455
+cl-r26  cluster  cts, 1c  -3.2     -10        +3.8      --       --     --     --         170a83a
+cl-r26  cluster  grt      --       --         --        0        --     --     --         170a83a
 ======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
 
 From the clock tree on, overflow is the global router's, DRC is the
@@ -146,7 +148,10 @@ corner a session; its global route was stopped in its twenty-seventh
 round, and cl-r24d to cl-r24f route its tree in scratch runs (Section 18).
 Run cl-r25 is the flow's route stage on that tree with the repair at 1.5
 times; its overflow is that of the global route before the stage's repair
-on the router's parasitics, which had not ended at the time of writing.
+on the router's parasitics, which had not ended when the machine was
+lost. Run cl-r26 is the flow from synthesis on a second machine, on
+tile-r9's views (commit 170a83a; Section 20): its tree timed one mode and
+corner a session, and its global route.
 
 Area is standard-cell area without taps; in the tile the four SRAMs add
 6,224 um2, and the cluster's cells are counted without its eight tiles.
