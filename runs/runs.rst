@@ -40,6 +40,7 @@ tile-r9 cta_tile ECO      +10.6    0          +5.1      0        0      --     7
 eco-t2  cta_tile ECO      -616.0   --         +4.9      0        0      --     --         406360f
 eco-t3  cta_tile ECO      -35.8    --         +6.3      0        0      --     --         before fcb2701
 eco-t4  cta_tile ECO      -4.1     --         +6.6      0        0      48,463 --         fcb2701
+eco-t5  cta_tile ECO      -2.3     --         +4.0      0        1,619  --     7,410      170a83a
 cl-r3   cluster  cts      -284.7   -57,437    -367.0    45,923   --     52,474 8,524      before cc580c9
 cl-r4   cluster  cts      -326.7   -40,817    -375.2    46,877   --     52,405 8,511      cc580c9
 cl-r7   cluster  cts      -101.3   -120.8     +6.0      548      --     58,807 --         1b181ad
@@ -93,7 +94,9 @@ Runs eco-t2 to eco-t4 are the forwarding change on tile-r7, with the flow's
 extracted figures (``tile-eco.rst`` Sections 4, 5 and 7); eco-t4's worst
 path is the frozen tile's own (-3.4 ps there), and sign-off reads +8.0 ps on
 it (so_eco3).
-Runs tile-r8 and tile-r9 rebuilt the tile on a second machine; tile-r8
+Run eco-t5 is the forwarding change on tile-r9, with the flow's extracted
+figures; its DRC column is the detailed router's count, where sign-off
+(so_eco5) finds 0 (``tile-eco.rst`` Section 9). Runs tile-r8 and tile-r9 rebuilt the tile on a second machine; tile-r8
 stopped in its hold ECO's detailed route, and tile-r9's figures are the
 flow's checks, one corner a session (``tile-route.rst`` Section 5).
 Runs tile-c1 and tile-c2 stopped in repair (see ``tile-route.rst``). The

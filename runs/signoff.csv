@@ -34,15 +34,15 @@ cta_tile_eco,bench_requests_per_kcycle,1992
 cta_tile_eco,bench_same_chunk_stalls,0
 cta_tile_eco,bench_window_end_ns,5340
 cta_tile_eco,bench_window_start_ns,892
-cta_tile_eco,cell_area_um2,7409.69
+cta_tile_eco,cell_area_um2,7410.14
 cta_tile_eco,core_area_um2,22385.4
 cta_tile_eco,die_area_um2,23041.8
 cta_tile_eco,excepted_endpoints,0
 cta_tile_eco,exceptions,1
-cta_tile_eco,hold_slack_ns,0.006626
+cta_tile_eco,hold_slack_ns,0.003983
 cta_tile_eco,period_ns,1.111
-cta_tile_eco,power_mw,27.6672
-cta_tile_eco,setup_slack_ns,0.007988
+cta_tile_eco,power_mw,27.6713
+cta_tile_eco,setup_slack_ns,0.007899
 cta_tile_eco,synth_cells,40316
 cta_tile_eco,timed_endpoints,40930
-cta_tile_eco,wire_length_um,365823
+cta_tile_eco,wire_length_um,365419

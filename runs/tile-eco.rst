@@ -245,3 +245,57 @@ had a failure under them and were removed.
 checks passed (antenna, rebuilt, levels and faults not applicable), setup
 +8.0 ps at SS and hold +6.6 ps at FF, no same-chunk stall, and its figures
 are in ``runs/signoff.csv``.
+
+9 eco-t5: the change on tile-r9
+===============================
+
+After the build folder was lost with its machine, ``make tile-eco`` ran
+the change again on tile-r9, the tile rebuilt from the committed files on
+a second machine (run eco-t5, commit 170a83a, 4 threads). The patch added
+1,245 cells, moved 808 input pins on 798 cells and removed 718 dead cells.
+Its detailed route stopped in its first round on a pin without access:
+
+.. code-block:: text
+
+   ECO route: round 1 access 1 {u_home.buffer_data\[0\]\[217\]$_DFFE_PP_}
+
+The route was run again in the same session with the wires of that
+flip-flop's four signal nets destroyed (``flow/lib/eco_route.tcl``), and
+that second route ended its 64 rounds with the detailed router counting
+1,619 markers on 933 nets, VDD and VSS among them; the step does not stop
+on markers, and no further route followed. Its checks, one corner a
+session, read setup -2.3 ps at SS and hold +4.0 ps at FF.
+
+The whole sign-off run (``signoff run signoff/cta_tile_eco.toml -j 4
+--record``, run so_eco5) then passed, its routing check finding 0
+violations, 0 shorts and 0 opens and its drc deck passing, and wrote the
+change's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS cta_tile_eco: 29 passed; not applicable: antenna, rebuilt,
+   levels, faults, record
+
+======================== ==========================
+figure                   value
+======================== ==========================
+setup slack SS, TT, FF   +7.9, +89.2, +129.2 ps
+hold slack SS, TT, FF    +15.4, +10.7, +4.0 ps
+shift setup slack SS     +3.63 ns
+clock slew at TT         28.7 ps (limit 60)
+port skew                51.4 ps (limit 55.5)
+power, IR drop           27.7 mW, 0.21%
+cell area                7,410 um2
+utilization              61.2%
+same-chunk stalls        0
+======================== ==========================
+
+The router's 1,619 markers and sign-off's 0 have not been reconciled. The
+router's report of that route (``6_eco_forward_drc.rpt`` in the change's
+build folder) lists 839 end-of-line keep-outs, 422 shorts, 216 end-of-line
+spacings, 114 metal spacings, 21 cut spacings, 4 cut shorts and 3
+rechecks, 1,377 of them on M2 and 46 naming VDD or VSS; the database was
+not checked again by the router's own rule check. This stands as an open
+weakness of the change's route step on tile-r9: the route that the step
+runs again in the same session after a stop is not trusted, since the
+tile's hold ECO saw the same (``runs/tile-route.rst`` Section 5).

@@ -70,8 +70,16 @@ repair buffers driving long buses beside their neighbours, so the route
 stage now repairs design rules ahead of global routing on the estimate at
 1.5 times its wire resistance and capacitance, which flags 70% of those
 pins (at 1.75 times, 86%, but the extra buffers made the global route
-overflow), and again on the global router's parasitics (Section 17). The
-flow's own tree has not yet been routed in detail, and the hold ECO of the
+overflow), and again on the global router's parasitics (Section 17). After the
+build folder was lost with its machine, the flow ran again from synthesis
+on a second machine on tile-r9's views (run cl-r26, commit 170a83a;
+Section 20): its tree misses setup by 3.2 ps at SS on the placement
+estimate, one corner a session (7 endpoints, mesh-stop inputs of u_tile5
+among them), and meets hold by 3.8 ps at FF; its global route ends
+without overflow, and its repair on the router's parasitics took the slew
+misses there from 3,769 pins to 769 (1,537 buffers, 1 hour 43 minutes for
+the stage). The
+flow's own tree has not yet been routed in detail to its end, and the hold ECO of the
 final stage, now able to take output ports as endpoints, has not yet run
 to its end on a top level (Section 19). The grid has M7
 straps across every tile and a dense M8 and M9 mesh, estimated at 1.36% of
@@ -87,7 +95,12 @@ eco-t2), and with the change's new loads given nets and buffer trees of
 their own and its cells repaired with the frozen tile held (run eco-t4) it
 meets timing: its whole sign-off gives SIGNOFF PASS (run so_eco4, commit
 fcb2701; setup +8.0 ps at SS, hold +6.6 ps at FF; runs/tile-eco.rst,
-Sections 7 and 8). The top level with the changed tile is not yet built. `make handoff` writes the views for chip
+Sections 7 and 8). On tile-r9 the change signs off too (run so_eco5,
+commit 170a83a: setup +7.9 ps at SS, hold +4.0 ps at FF), but its route
+step stopped on a pin without access, routed again in the same session
+and ended with 1,619 markers by the router's count, against 0 violations,
+0 shorts and a passing deck in sign-off; this is not reconciled (Section
+9). The top level with the changed tile is not yet built. `make handoff` writes the views for chip
 integration (doc/integration.rst).
 
 ![Routed cluster](runs/cta_cluster_route.png)
@@ -118,7 +131,7 @@ Targets against measured results:
 | top level setup WNS at placement, SS | no worse than -55 ps | +21.3 ps | bc52c31, cl-p7 |
 | top level cells | 34,000 planned (limit 1.5 times) | 44,518 at synthesis, 59,033 routed | 6045025; 3246d26, cl-r8 |
 | top level setup after the clock tree, SS | 0 | -90.1 ps (flow), hold +5.2 ps at FF; global route overflow 344 | 3246d26, cl-r8 |
-| top level setup after the clock tree, one corner a session | 0 | cl-r11: -28.3 ps at SS (3 endpoints), hold +6.8 ps at SS and +2.4 ps at FF, global route overflow 0; cl-r12 (clock wires estimated at M6): -18.9 ps at SS (94 mesh-stop inputs of u_tile4), hold +8.9 and +5.2 ps (placement estimate); cl-r19 (this pass's grid and placement): -23.7 ps at SS (38 endpoints), hold +7.6 and +4.3 ps; cl-r23 (signals on M2 to M7, from synthesis): -11.1 ps at SS (36 mesh-stop inputs of u_tile5), hold +13.3 and +1.5 ps | f23e664 and 350a5f0 on cl-r10's placement (b4ed678); 11ab782, cl-r19; 82ca914, cl-r23; `make cluster-cts-timing` |
+| top level setup after the clock tree, one corner a session | 0 | cl-r11: -28.3 ps at SS (3 endpoints), hold +6.8 ps at SS and +2.4 ps at FF, global route overflow 0; cl-r12 (clock wires estimated at M6): -18.9 ps at SS (94 mesh-stop inputs of u_tile4), hold +8.9 and +5.2 ps (placement estimate); cl-r19 (this pass's grid and placement): -23.7 ps at SS (38 endpoints), hold +7.6 and +4.3 ps; cl-r23 (signals on M2 to M7, from synthesis): -11.1 ps at SS (36 mesh-stop inputs of u_tile5), hold +13.3 and +1.5 ps; cl-r26 (second machine, tile-r9's views): -3.2 ps at SS (7 endpoints), hold +12.9 and +3.8 ps | f23e664 and 350a5f0 on cl-r10's placement (b4ed678); 11ab782, cl-r19; 82ca914, cl-r23; 170a83a, cl-r26; `make cluster-cts-timing` |
 | top level slack, routed (sign-off) | 0 | setup -733.1 ps at SS, hold -221.6 ps at FF | 3767c3c, cl-r8, so_cl4 |
 | top level slack, routed (flow, extracted, one mode and corner a session) | 0 | setup -586.0 ps at SS, -313.5 ps at FF; hold -188.4 ps at SS, -247.6 ps at FF; before the final stage's repairs | 11ab782, cl-r18, `make cluster-routed-timing` |
 | top level DRC and LVS | clean | 1,489 router markers (sign-off's check); drc 14 of 17 rules fail on 570 of 2,850 windows; lvs 118 shorts; cl-r18 (M8 open to signals, M8 closed over the tiles): 0 router markers after seven rounds, lvs passes, drc fails only M8.S.4 (4) and M8.S.5 (489) on signals on M8, routing fails only on 2,937 nets above M7 | 3767c3c, cl-r8, so_cl4; 11ab782 (strips' M5 at 10.8 um), cl-r18 on cl-r12's tree, so_r18 |
@@ -126,7 +139,7 @@ Targets against measured results:
 | record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | 3246d26, cl-r8, own check-record-latency on the routed top |
 | scan chains | every flop on a chain | tile 4 x 2,346; cluster 16 of 5,287 to 5,288, all shift | 3767c3c, tile-r7 and cl-r8, own check-scan-shift |
 | mesh-stop, AXI, status budgets | 722 ps, 1,000 ps, 556 ps | output setup -144.4 ps at SS (ms6_req_data[32]), output hold -128.7 ps at FF; clk_axi port skew 229.4 ps (limit 111.1) | 3767c3c, cl-r8, so_cl4 |
-| stall-free forwarding change | no stall cycle | specified, model passes (16.6M states), 17 of 17 home cases on the patched RTL; same-chunk trials of the bench: 11 stall cycles frozen, 0 with forwarding; physical ECO of 1,907 cells added and 718 removed, proved equal to the patched synthesis, routed with 0 markers; tile with the change: SIGNOFF PASS, setup +8.0 ps at SS, hold +6.6 ps at FF | e8a683b, `make model`, `make test-home-eco`; 36145a4, bench `+test=hot_line`; fcb2701, eco-t4, so_eco4 |
+| stall-free forwarding change | no stall cycle | specified, model passes (16.6M states), 17 of 17 home cases on the patched RTL; same-chunk trials of the bench: 11 stall cycles frozen, 0 with forwarding; physical ECO of 1,907 cells added and 718 removed, proved equal to the patched synthesis, routed with 0 markers; tile with the change: SIGNOFF PASS, setup +8.0 ps at SS, hold +6.6 ps at FF; on tile-r9: SIGNOFF PASS, setup +7.9 ps, hold +4.0 ps, 1,245 cells added and 718 removed, the router's 1,619 markers not reconciled with sign-off's 0 | e8a683b, `make model`, `make test-home-eco`; 36145a4, bench `+test=hot_line`; fcb2701, eco-t4, so_eco4; 170a83a, eco-t5, so_eco5 |
 
 The tile figures marked sign-off come from `signoff run signoff/cta_tile.toml`
 on the routed tile after its hold ECO (runs/tile-route.rst, runs/signoff.csv). Figures of the
@@ -136,9 +149,10 @@ own checks come from the scripts in `scripts/checks/` (doc/checks.rst).
 
 Release 1.0 has not been made: the frozen top level, and the top level
 with the forwarding change, are not signed off. Closed: the RTL and its
-verification at both levels, the frozen tile (SIGNOFF PASS), the forwarding
+verification at both levels, the frozen tile (SIGNOFF PASS on tile-r7 and on tile-r9), the forwarding
 change's specification, model, review, testbench and patch, the tile with
-the change (SIGNOFF PASS, so_eco4), and the hand-off and integration notes. Open: the route of the flow's own top level, its
+the change (SIGNOFF PASS, so_eco4 on tile-r7 and so_eco5 on tile-r9, the
+latter with its route's router markers not reconciled), and the hand-off and integration notes. Open: the route of the flow's own top level, its
 final-stage repairs, and its sign-off classes (`signoff/pending`), the top level with the changed
 tile, and one `make signoff` from a clean checkout.
 
