@@ -749,3 +749,30 @@ M7 at 8.2% of its capacity:
 
 On the global router's parasitics 3,769 pins missed the slew limit at SS,
 and the repair on them followed.
+The repair on the router's parasitics inserted 1,537 buffers in 1,222 nets
+and resized 338 cells, and left 769 slew pins on those parasitics; the
+stage, with its global route and both repairs, took 1 hour 43 minutes:
+
+.. code-block:: text
+
+   design rules on the global router's parasitics: slew 3769 pins before repair, 769 after; capacitance 0 before, 0 after
+
+Detailed routing of cl-r26 (``make cluster-route``, 14 threads) then
+started from that database, the first detailed route of the flow's own
+tree on M2 to M7. Its first two rounds took 12 minutes 35 seconds and 13
+minutes 53 seconds, at a peak of 14.9 GB, and left 42,660 and 13,853
+markers (cl-r13, on cl-r12's tree with the same layers: 44,692 after the
+first). The first round's markers by layer:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    576      0    563      0     85      0    138      0
+   EOL                  0   1573      0    726      0    633      0     71      0     42      0      6
+   Metal Spacing     1465    981      0   2466      0   1410      0    120      0    533      0     34
+   Recheck             18   3291      0   2519      0   1666      0    721      0    241      0     54
+   Short                0   3586    215   1161     60   2121     96    742     30    453     58     86
+   eolKeepOut           0   7756      0   2400      0   3365      0    402      0    134      0     63
+
+The route was still in its third round when this record was written; its
+database up to global routing (``5_1_grt.odb``) is the stage's saved start.

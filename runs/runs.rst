@@ -80,6 +80,7 @@ cl-r24f cluster  grt      --       --         --        0        --     --     -
 cl-r25  cluster  grt      --       --         --        0        --     --     --         e433455
 cl-r26  cluster  cts, 1c  -3.2     -10        +3.8      --       --     --     --         170a83a
 cl-r26  cluster  grt      --       --         --        0        --     --     --         170a83a
+cl-r26  cluster  route    --       --         --        0        13,853 --     --         170a83a
 ======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
 
 From the clock tree on, overflow is the global router's, DRC is the
@@ -154,7 +155,8 @@ times; its overflow is that of the global route before the stage's repair
 on the router's parasitics, which had not ended when the machine was
 lost. Run cl-r26 is the flow from synthesis on a second machine, on
 tile-r9's views (commit 170a83a; Section 20): its tree timed one mode and
-corner a session, and its global route.
+corner a session, its global route, and the markers after the second round
+of its detailed route, which had not ended when this was written.
 
 Area is standard-cell area without taps; in the tile the four SRAMs add
 6,224 um2, and the cluster's cells are counted without its eight tiles.

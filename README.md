@@ -78,7 +78,9 @@ estimate, one corner a session (7 endpoints, mesh-stop inputs of u_tile5
 among them), and meets hold by 3.8 ps at FF; its global route ends
 without overflow, and its repair on the router's parasitics took the slew
 misses there from 3,769 pins to 769 (1,537 buffers, 1 hour 43 minutes for
-the stage). The
+the stage); its detailed route on 14 threads left 42,660 and
+13,853 markers after its first two rounds and had not ended when this was
+written. The
 flow's own tree has not yet been routed in detail to its end, and the hold ECO of the
 final stage, now able to take output ports as endpoints, has not yet run
 to its end on a top level (Section 19). The grid has M7
