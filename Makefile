@@ -363,7 +363,8 @@ $(ECO_TILE_RESULTS)/eco_forward_patch.tcl: $(ECO_TILE_STAMPS)/cones
 	  | tee -a $(ECO_TILE_CONES_DIR)/final.log
 	cp $(ECO_TILE_CONES_DIR)/final.tcl $@
 
-# Patch, placement in the reserve, incremental routing and fill, extraction
+# Patch, placement in the reserve, incremental routing (once a session, in
+# up to four attempts) and fill, extraction
 # and the timing of the SRAM paths before and after, each corner in a
 # session of its own. A new cell goes into a reserve band when the band lies
 # within ECO_RESERVE_REACH um of its pins' mean.
@@ -380,14 +381,19 @@ ECO_TILE_RUN = $(ECO_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cta_tile/eco_forwa
 ECO_TILE_STEPS := patch extract_ss extract_tt extract_ff frozen close check_slow check_fast
 
 $(ECO_TILE_STAMPS)/route: $(ECO_TILE_RESULTS)/eco_forward_patch.tcl $(ECO_TILE_FROZEN) FORCE
-	$(call update_stamp,$(ECO_TILE_RESULTS)/eco_forward_patch.tcl $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_LATE_CONFIG) constraints/cta_tile.sdc flow/cta_tile/eco_forward.tcl flow/lib/eco_route.tcl,$(ECO_TILE_SETTINGS) $(ECO_RESERVE_REACH) $(ECO_EXTRA_NETS))
+	$(call update_stamp,$(ECO_TILE_RESULTS)/eco_forward_patch.tcl $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_LATE_CONFIG) constraints/cta_tile.sdc flow/cta_tile/eco_forward.tcl flow/lib/eco_route.tcl flow/lib/eco_attempt.tcl,$(ECO_TILE_SETTINGS) $(ECO_RESERVE_REACH) $(ECO_EXTRA_NETS))
 
 ECO_TILE_SPEF := $(foreach corner,ss tt ff,$(ECO_TILE_RESULTS)/6_final_$(corner).spef)
 
 $(ECO_TILE_RESULTS)/6_final.odb $(ECO_TILE_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/6_final.v $(ECO_TILE_SPEF) &: \
     $(ECO_TILE_STAMPS)/route
+	rm -f $(ECO_TILE_RESULTS)/6_eco_forward_extra.txt $(ECO_TILE_RESULTS)/6_eco_forward_again
 	for step in $(ECO_TILE_STEPS); do \
-	  $(ECO_TILE_RUN) RUN_LOG_NAME_STEM=6_eco_forward_$$step ECO_STEP=$$step || exit 1; \
+	  for attempt in 1 2 3 4; do \
+	    $(ECO_TILE_RUN) RUN_LOG_NAME_STEM=6_eco_forward_$$step ECO_STEP=$$step \
+	      ECO_ATTEMPT=$$attempt ECO_ATTEMPTS=4 && break; \
+	    test -f $(ECO_TILE_RESULTS)/6_eco_forward_again -a $$attempt -lt 4 || exit 1; \
+	  done; \
 	done
 
 $(ECO_TILE_RESULTS)/6_final.gds: $(ECO_TILE_RESULTS)/6_final.odb

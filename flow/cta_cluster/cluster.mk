@@ -101,11 +101,12 @@ $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/detail
 	$(CLUSTER_ORFS) NUM_CORES=$(CLUSTER_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database and report, the design rules repaired on extracted
-# parasitics, the hold ECO one corner a session as in the tile, the GDS with
+# parasitics (its incremental route once a session, in up to four attempts),
+# the hold ECO one corner a session as in the tile, the GDS with
 # the routed tile merged in, and the extracted timing of both modes at both
 # corners
 $(CLUSTER_STAMPS)/gds: $(CLUSTER_RESULTS)/5_route.odb FORCE
-	$(call update_stamp,$(CLUSTER_RESULTS)/5_route.odb $(TILE_GDS) flow/cta_cluster/config.mk flow/cta_cluster/final.tcl flow/cta_cluster/eco_drv.tcl flow/cta_cluster/grt_open.tcl flow/cta_cluster/grt_close.tcl flow/cta_cluster/grt_layers.tcl flow/cta_cluster/grt_repair.tcl constraints/cta_cluster.sdc flow/cta_cluster/eco_hold.tcl flow/lib/eco_route.tcl flow/lib/routed_timing.tcl,$(CLUSTER_SETTINGS) $(CLUSTER_ROUTE_CORES))
+	$(call update_stamp,$(CLUSTER_RESULTS)/5_route.odb $(TILE_GDS) flow/cta_cluster/config.mk flow/cta_cluster/final.tcl flow/cta_cluster/eco_drv.tcl flow/cta_cluster/grt_open.tcl flow/cta_cluster/grt_close.tcl flow/cta_cluster/grt_layers.tcl flow/cta_cluster/grt_repair.tcl constraints/cta_cluster.sdc flow/cta_cluster/eco_hold.tcl flow/lib/eco_route.tcl flow/lib/eco_attempt.tcl flow/lib/routed_timing.tcl,$(CLUSTER_SETTINGS) $(CLUSTER_ROUTE_CORES))
 
 # The ECOs' incremental routes use the route stage's layers: the design-rule
 # repair its hooks, the hold ECO their layers as its FASTROUTE_TCL.
@@ -119,8 +120,13 @@ CLUSTER_ECO_HOLD_STEPS := $(filter-out check_slow,$(TILE_ECO_HOLD_STEPS))
 
 $(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_STAMPS)/gds
 	$(CLUSTER_ORFS) do-finish
-	$(CLUSTER_ORFS) NUM_CORES=$(CLUSTER_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/cta_cluster/eco_drv.tcl RUN_LOG_NAME_STEM=6_eco_drv \
-	  ECO_SDC_FILE=$(CURDIR)/constraints/cta_cluster.sdc $(CLUSTER_ECO_GRT)
+	rm -f $(CLUSTER_RESULTS)/6_eco_drv_extra.txt $(CLUSTER_RESULTS)/6_eco_drv_again
+	for attempt in 1 2 3 4; do \
+	  $(CLUSTER_ORFS) NUM_CORES=$(CLUSTER_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/cta_cluster/eco_drv.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_drv_$$attempt ECO_ATTEMPT=$$attempt ECO_ATTEMPTS=4 \
+	    ECO_SDC_FILE=$(CURDIR)/constraints/cta_cluster.sdc $(CLUSTER_ECO_GRT) && break; \
+	  test -f $(CLUSTER_RESULTS)/6_eco_drv_again -a $$attempt -lt 4 || exit 1; \
+	done
 	for step in $(CLUSTER_ECO_HOLD_STEPS); do \
 	  for attempt in 1 2 3 4; do \
 	    $(CLUSTER_ORFS) NUM_CORES=$(CLUSTER_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/cta_cluster/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_$$step \

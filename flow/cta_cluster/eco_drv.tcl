@@ -7,12 +7,18 @@
 # (config.mk), so slew and capacitance are repaired here, at the slow
 # corner, on the parasitics that the final report extracted. Only the new
 # and resized cells move, and only the nets on their pins are routed again.
-# The hold steps that follow extract the database again.
+# The hold steps that follow extract the database again. The incremental
+# route runs once a session, in attempts (flow/lib/eco_attempt.tcl): the
+# step reads the same 6_final.odb each time, since it writes only after the
+# route.
 
 source $::env(PROJECT_DIR)/flow/lib/eco_route.tcl
+source $::env(PROJECT_DIR)/flow/lib/eco_attempt.tcl
 
 set results $::env(RESULTS_DIR)
 set report  $::env(REPORTS_DIR)/6_eco_drv.txt
+set extra_file $results/6_eco_drv_extra.txt
+set again_file $results/6_eco_drv_again
 
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
@@ -92,7 +98,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The nets on their pins lose their old wires.
+# The nets on their pins lose their old wires, and so do the nets that
+# earlier attempts' routes named.
 set touched [dict create]
 foreach inst $moved {
   foreach iterm [$inst getITerms] {
@@ -102,14 +109,16 @@ foreach inst $moved {
     }
   }
 }
-foreach net [dict keys $touched] {
+set extra [eco_attempt_extra_nets $extra_file]
+foreach net [concat [dict keys $touched] $extra] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
 source $::env(ECO_GRT_CLOSE)
-eco_detailed_route $::env(REPORTS_DIR)/6_eco_drv_drc.rpt eco_take_back_nothing 2 -verbose 1
+lassign [eco_route_attempt $::env(REPORTS_DIR)/6_eco_drv_drc.rpt $extra_file $again_file -verbose 1] \
+  route_status route_nets
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -127,7 +136,8 @@ read_spef $results/6_final.spef
 lassign [violators] slew_after cap_after
 
 set channel [open $report w]
-puts $channel [format "design rules at SS on extracted parasitics: slew %d pins before, %d after; capacitance %d before, %d after; %d cells added or resized, %d nets routed again" \
-  $slew_before $slew_after $cap_before $cap_after [llength $moved] [dict size $touched]]
+puts $channel [format "design rules at SS on extracted parasitics: slew %d pins before, %d after; capacitance %d before, %d after; %d cells added or resized, %d nets routed again, %d more named by earlier attempts; route of attempt %d: %s, %d nets with markers" \
+  $slew_before $slew_after $cap_before $cap_after [llength $moved] [dict size $touched] [llength $extra] \
+  [eco_attempt_number] $route_status [llength $route_nets]]
 close $channel
 puts [exec cat $report]

@@ -5,6 +5,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PROJECT_DIR)/flow/lib/eco_route.tcl
+source $::env(PROJECT_DIR)/flow/lib/eco_attempt.tcl
 
 set step    $::env(ECO_STEP)
 set results $::env(RESULTS_DIR)
@@ -644,7 +645,14 @@ if {$step eq "patch"} {
   # Only the nets whose pins changed lose their wires. The detailed router
   # can stop on a pin without access on a net that was not touched
   # (DRT-1231), so the nets named in ECO_EXTRA_NETS lose theirs too, and
-  # those of any further pins that it names (flow/lib/eco_route.tcl).
+  # those that the routes of earlier attempts named (flow/lib/eco_attempt.tcl).
+  # The step routes once a session and writes nothing before its routes
+  # have ended, so each attempt starts from the frozen tile again.
+  set extra_file $results/6_eco_forward_extra.txt
+  set again_file $results/6_eco_forward_again
+  foreach net [eco_attempt_extra_nets $extra_file] {
+    lappend rerouted $net
+  }
   foreach name [split [string trim [expr {[info exists ::env(ECO_EXTRA_NETS)] ? $::env(ECO_EXTRA_NETS) : ""}]]] {
     if {$name eq ""} continue
     set net [$block findNet $name]
@@ -665,10 +673,14 @@ if {$step eq "patch"} {
 
   # The markers are written after every iteration, so that a route that
   # stops converging shows where.
-  eco_detailed_route $::env(REPORTS_DIR)/6_eco_forward_drc.rpt eco_take_back_nothing 2 -drc_report_iter_step 1 -verbose 1
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  # Antenna repair routes again in the same session, as the stock flow does,
+  # only after a route that ended clean.
+  set drc_file $::env(REPORTS_DIR)/6_eco_forward_drc.rpt
+  lassign [eco_route_attempt $drc_file $extra_file $again_file -drc_report_iter_step 1 -verbose 1] \
+    route_status route_nets
+  for {set round 0} {$route_status eq "clean" && $round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    eco_detailed_route $::env(REPORTS_DIR)/6_eco_forward_drc.rpt eco_take_back_nothing 2 -verbose 1
+    lassign [eco_route_attempt $drc_file $extra_file $again_file -verbose 1] route_status route_nets
   }
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_forward_antennas.log
 
