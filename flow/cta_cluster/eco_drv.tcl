@@ -6,7 +6,8 @@
 # The route stage leaves out the repair at the global router's parasitics
 # (config.mk), so slew and capacitance are repaired here, at the slow
 # corner, on the parasitics that the final report extracted. Only the new
-# and resized cells move, and only the nets on their pins are routed again.
+# and resized cells move, and only the nets on their pins are routed again
+# globally; the detailed route is a whole one from the guides.
 # The hold steps that follow extract the database again. The incremental
 # route runs once a session, in attempts (flow/lib/eco_attempt.tcl): the
 # step reads the same 6_final.odb each time, since it writes only after the
@@ -117,6 +118,22 @@ foreach net [concat [dict keys $touched] $extra] {
 }
 global_route -end_incremental
 source $::env(ECO_GRT_CLOSE)
+
+# The detailed route is then a whole route from the guides. Routed
+# incrementally, with only those nets' wires destroyed, the repair of run
+# cl-r26 (613 buffers and 174 resized cells on 1,318 of the longest nets,
+# about 2,600 nets without wires) left 132,812 markers after the router's
+# first round and about 80,000 in its second, against 42,660 and 13,853 for
+# the route stage's whole route of the same design, which ended clean after
+# eight rounds (40 minutes on 14 threads).
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "ECO design rules: $cleared wires destroyed for a whole detailed route from the guides"
 lassign [eco_route_attempt $::env(REPORTS_DIR)/6_eco_drv_drc.rpt $extra_file $again_file -verbose 1] \
   route_status route_nets
 filler_placement $::env(FILL_CELLS)
