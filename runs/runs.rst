@@ -41,6 +41,7 @@ eco-t2  cta_tile ECO      -616.0   --         +4.9      0        0      --     -
 eco-t3  cta_tile ECO      -35.8    --         +6.3      0        0      --     --         before fcb2701
 eco-t4  cta_tile ECO      -4.1     --         +6.6      0        0      48,463 --         fcb2701
 eco-t5  cta_tile ECO      -2.3     --         +4.0      0        1,619  --     7,410      170a83a
+eco-t6  cta_tile ECO      -2.1     --         +3.8      0        0      --     7,410      3188ca4
 cl-r3   cluster  cts      -284.7   -57,437    -367.0    45,923   --     52,474 8,524      before cc580c9
 cl-r4   cluster  cts      -326.7   -40,817    -375.2    46,877   --     52,405 8,511      cc580c9
 cl-r7   cluster  cts      -101.3   -120.8     +6.0      548      --     58,807 --         1b181ad
@@ -80,7 +81,7 @@ cl-r24f cluster  grt      --       --         --        0        --     --     -
 cl-r25  cluster  grt      --       --         --        0        --     --     --         e433455
 cl-r26  cluster  cts, 1c  -3.2     -10        +3.8      --       --     --     --         170a83a
 cl-r26  cluster  grt      --       --         --        0        --     --     --         170a83a
-cl-r26  cluster  route    --       --         --        0        13,853 --     --         170a83a
+cl-r26  cluster  route    --       --         --        0        0      --     --         170a83a
 ======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
 
 From the clock tree on, overflow is the global router's, DRC is the
@@ -97,7 +98,9 @@ path is the frozen tile's own (-3.4 ps there), and sign-off reads +8.0 ps on
 it (so_eco3).
 Run eco-t5 is the forwarding change on tile-r9, with the flow's extracted
 figures; its DRC column is the detailed router's count, where sign-off
-(so_eco5) finds 0 (``tile-eco.rst`` Section 9). Runs tile-r8 and tile-r9 rebuilt the tile on a second machine; tile-r8
+(so_eco5) finds 0 (``tile-eco.rst`` Section 9). Run eco-t6 is the same
+change with its route step in attempts, one route a session; router and
+sign-off (so_eco6) both count 0 (Section 10). Runs tile-r8 and tile-r9 rebuilt the tile on a second machine; tile-r8
 stopped in its hold ECO's detailed route, and tile-r9's figures are the
 flow's checks, one corner a session (``tile-route.rst`` Section 5).
 Runs tile-c1 and tile-c2 stopped in repair (see ``tile-route.rst``). The
@@ -155,8 +158,9 @@ times; its overflow is that of the global route before the stage's repair
 on the router's parasitics, which had not ended when the machine was
 lost. Run cl-r26 is the flow from synthesis on a second machine, on
 tile-r9's views (commit 170a83a; Section 20): its tree timed one mode and
-corner a session, its global route, and the markers after the second round
-of its detailed route, which had not ended when this was written.
+corner a session, its global route, and its detailed route, which ended
+with no marker after eight rounds (40 minutes on 14 threads; the route
+stage's inputs are those of commit 170a83a).
 
 Area is standard-cell area without taps; in the tile the four SRAMs add
 6,224 um2, and the cluster's cells are counted without its eight tiles.

@@ -299,3 +299,64 @@ not checked again by the router's own rule check. This stands as an open
 weakness of the change's route step on tile-r9: the route that the step
 runs again in the same session after a stop is not trusted, since the
 tile's hold ECO saw the same (``runs/tile-route.rst`` Section 5).
+
+10 eco-t6: the route step in attempts
+=====================================
+
+The change's route step now routes once a session (commit 3188ca4,
+``flow/lib/eco_attempt.tcl``): a route that stops on a pin without access,
+or ends with markers, writes the nets that it names and asks make for
+another attempt, which starts from the frozen tile again in a new session
+and destroys those nets' wires too. ``make tile-eco tile-eco-views`` on
+tile-r9 (run eco-t6, 4 threads, 45 minutes beside the top level's route)
+made the same patch as eco-t5 (1,245 cells added, 808 input pins moved on
+798 cells, 718 dead cells removed). Its first two attempts stopped in pin
+access, each on the scan input of one write-buffer flip-flop that the
+change does not touch, and the third routed clean:
+
+.. code-block:: text
+
+   ECO attempt 1 of 4: access 1 {u_home.buffer_data\[0\]\[217\]$_DFFE_PP_}
+   ECO attempt 2 of 4: access 1 {u_home.buffer_data\[0\]\[878\]$_DFFE_PP_}
+   ECO attempt 3 of 4: 8 nets named by earlier attempts
+   markers after each round: 9525 1602 1259 77 8 2 1 1 0
+   ECO attempt 3 of 4: clean 0
+
+The flow's checks, one corner a session on extracted parasitics, read
+setup -2.1 ps at SS (``u_port.response[136]``; the frozen tile reads
+-0.6 ps there) and hold +19.0 ps at SS and +3.8 ps at FF. The SRAM paths
+at SS have +88.5 ps to the merge, +103.4 ps to the compare and +450.9 ps
+to capture (frozen tile: +63.0, +109.2 and +596.8 ps).
+
+The whole sign-off run (``signoff run signoff/cta_tile_eco.toml -j 3``,
+run so_eco6, commit 3188ca4, 36 minutes) passed, without ``--record``, so
+the change's rows of ``runs/signoff.csv`` are still so_eco5's:
+
+.. code-block:: text
+
+   SIGNOFF PASS cta_tile_eco: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
+
+======================== ==========================
+figure                   value
+======================== ==========================
+setup slack SS, TT, FF   +5.7, +90.7, +128.5 ps
+hold slack SS, TT, FF    +18.3, +11.4, +3.8 ps
+shift setup slack SS     +3.64 ns
+clock slew               27.4 ps (limit 60)
+port skew                52.0 ps (limit 55.5)
+power, IR drop           27.7 mW, 0.21%
+cell area                7,410 um2
+utilization              61.2%
+router markers           0 (sign-off's routing check: 0)
+same-chunk stalls        0
+======================== ==========================
+
+The router's count and sign-off's now agree, which closes the discrepancy
+of Section 9. The mutant draw of the changed tile leaves the same seven
+survivors as so_eco5: 15, 18, 25, 26 and control 103, whose reasons are
+those of the frozen tile's draw in ``runs/bench-mutants.rst`` Section 3,
+and control 105 (``place_count[h] != '0`` stuck at 0 in the idle logic of
+``cta_rec_source.sv``) and control 107 (``commit_event`` inverted in the
+row-age logic of ``cta_home.sv``), which no run of the testbench shows and
+which have no better test yet.
