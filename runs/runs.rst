@@ -82,6 +82,7 @@ cl-r25  cluster  grt      --       --         --        0        --     --     -
 cl-r26  cluster  cts, 1c  -3.2     -10        +3.8      --       --     --     --         170a83a
 cl-r26  cluster  grt      --       --         --        0        --     --     --         170a83a
 cl-r26  cluster  route    --       --         --        0        0      --     --         170a83a
+cl-r26  cluster  so_cl7   -489.3   --         -164.6    --       0      59,308 9,680      3f5aae0
 ======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
 
 From the clock tree on, overflow is the global router's, DRC is the
@@ -160,7 +161,10 @@ lost. Run cl-r26 is the flow from synthesis on a second machine, on
 tile-r9's views (commit 170a83a; Section 20): its tree timed one mode and
 corner a session, its global route, and its detailed route, which ended
 with no marker after eight rounds (40 minutes on 14 threads; the route
-stage's inputs are those of commit 170a83a).
+stage's inputs are those of commit 170a83a). Its so_cl7 row is sign-off's
+layout, timing and lvs groups on that routed top before the final
+stage's repairs (``cluster-closure.rst`` Section 22; output setup at SS,
+hold at FF).
 
 Area is standard-cell area without taps; in the tile the four SRAMs add
 6,224 um2, and the cluster's cells are counted without its eight tiles.

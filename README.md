@@ -78,12 +78,24 @@ estimate, one corner a session (7 endpoints, mesh-stop inputs of u_tile5
 among them), and meets hold by 3.8 ps at FF; its global route ends
 without overflow, and its repair on the router's parasitics took the slew
 misses there from 3,769 pins to 769 (1,537 buffers, 1 hour 43 minutes for
-the stage); its detailed route on 14 threads left 42,660 and
-13,853 markers after its first two rounds and had not ended when this was
-written. The
-flow's own tree has not yet been routed in detail to its end, and the hold ECO of the
-final stage, now able to take output ports as endpoints, has not yet run
-to its end on a top level (Section 19). The grid has M7
+the stage); its detailed route on 14 threads ended with no marker after eight
+rounds (40 minutes), the first detailed route of the flow's own tree on M2
+to M7 to end clean (Section 21). The final stage's repair of design rules
+on the extracted routes (1,462 slew pins at SS; 613 buffers, 174 resized
+cells) does not yet route: incrementally its detailed route left 132,812
+markers after one round, and as a whole route from its incremental global
+route's guides 40,977 after four, so it was stopped, and the hold ECO of
+the final stage has not yet run to its end on a top level (Sections 19
+and 21). Sign-off's layout, timing and lvs groups on the routed top
+without those repairs (run so_cl7, commit 3f5aae0; Section 22) pass the
+routing check (0 violations), lvs and the drop limit (1.29% at the 40 um
+bumps), and clk_axi's port skew (52.3 ps); they fail setup by 467.1 ps at
+SS, hold by 190.6 ps, 3,020 slew pins and the clock slew of one lockup
+latch. The top's registers are clocked at 1,039 ps at SS on the extracted
+routes against the 903 ps that the tree was aligned to on the placement
+estimate, mostly on the register tree's trunk, while the wire of one
+back-row tile's clock branch takes 427 ps: the alignment has yet to be
+made on the routed clock nets. The grid has M7
 straps across every tile and a dense M8 and M9 mesh, estimated at 1.36% of
 drop at 40 um bumps with the strips' M6 pairs at 10.8 um, and sign-off now feeds it from those bumps (spec Section
 11). The scan hops are local, and with the new sign-off configuration equiv
@@ -100,18 +112,21 @@ fcb2701; setup +8.0 ps at SS, hold +6.6 ps at FF; runs/tile-eco.rst,
 Sections 7 and 8). On tile-r9 the change signs off too (run so_eco5,
 commit 170a83a: setup +7.9 ps at SS, hold +4.0 ps at FF), but its route
 step stopped on a pin without access, routed again in the same session
-and ended with 1,619 markers by the router's count, against 0 violations,
-0 shorts and a passing deck in sign-off; this is not reconciled (Section
-9). The top level with the changed tile is not yet built. `make handoff` writes the views for chip
+and ended with 1,619 markers by the router's count, against sign-off's 0
+(Section 9). The ECOs' routes now run once a session, in attempts, and
+the change routed so (run eco-t6, commit 3188ca4) ends clean by the
+router's count as by sign-off's: SIGNOFF PASS (run so_eco6, setup +5.7
+ps at SS, hold +3.8 ps at FF; Section 10). The top level with the changed tile is not yet built. `make handoff` writes the views for chip
 integration (doc/integration.rst).
 
 ![Routed cluster](runs/cta_cluster_route.png)
 
-The routed cluster (run cl-r18, 747.792 x 373.14 um, no router markers,
-with signals on M8, which the layer rule does not allow, not signed off): two rows of four tiles,
-the crossbar strip along the north edge, the register block and clock roots
-in the west strip and the mesh-stop buffers in the south strip; M7 runs over
-the tiles (spec Section 10.2).
+The routed cluster (run cl-r26, commit 170a83a, 747.792 x 373.14 um,
+signals on M2 to M7, no router marker; not signed off, and shown before
+the final stage's repairs, as sign-off judged it in run so_cl7): two rows
+of four tiles, the crossbar strip along the north edge, the register block
+and clock roots in the west strip and the mesh-stop buffers in the south
+strip; M7 runs over the tiles (spec Section 10.2).
 
 Targets against measured results:
 
@@ -127,21 +142,21 @@ Targets against measured results:
 | tile utilization | 53% at the floorplan | 53.02% at synthesis, 60.5% routed (170 x 135.54 um) | a3cdf13, tile-r7, own check-targets |
 | tile clock slew at TT, port skew | 60 ps, 55.5 ps | 27.5 ps, 51.4 ps | 170a83a, tile-r9, so_tile6 |
 | tile DRC and LVS | clean | 0 router markers, drc and lvs pass | 170a83a, tile-r9, so_tile6 |
-| static IR drop | tile 1%, top 2% | tile 0.22%; top 13.1%, at the node where each tile's current enters the top's grid; new grid 1.36% (estimate, analyze_power_grid at 40 um bumps) | a3cdf13, tile-r7; 3767c3c, cl-r8, so_cl4; cl-pdn5 on cl-r8 |
+| static IR drop | tile 1%, top 2% | tile 0.22%; top 1.29% at the 40 um bumps (sign-off); first pass 13.1% | a3cdf13, tile-r7; 3f5aae0, cl-r26, so_cl7; 3767c3c, cl-r8, so_cl4 |
 | SLVT share | at most 28% | tile 0.76%, top 1.77% (routed) | 3767c3c, tile-r7 and cl-r8, own check-targets |
 | low-density area beside the SRAM pins | at least 2,000 um2 below 40% | 2,060 um2 at 12.7% and 10.2% | 90f78a9, tile-p3 |
 | top level setup WNS at placement, SS | no worse than -55 ps | +21.3 ps | bc52c31, cl-p7 |
-| top level cells | 34,000 planned (limit 1.5 times) | 44,518 at synthesis, 59,033 routed | 6045025; 3246d26, cl-r8 |
+| top level cells | 34,000 planned (limit 1.5 times) | 44,518 at synthesis, 59,308 placed and routed | 6045025; 3f5aae0, cl-r26, so_cl7 |
 | top level setup after the clock tree, SS | 0 | -90.1 ps (flow), hold +5.2 ps at FF; global route overflow 344 | 3246d26, cl-r8 |
 | top level setup after the clock tree, one corner a session | 0 | cl-r11: -28.3 ps at SS (3 endpoints), hold +6.8 ps at SS and +2.4 ps at FF, global route overflow 0; cl-r12 (clock wires estimated at M6): -18.9 ps at SS (94 mesh-stop inputs of u_tile4), hold +8.9 and +5.2 ps (placement estimate); cl-r19 (this pass's grid and placement): -23.7 ps at SS (38 endpoints), hold +7.6 and +4.3 ps; cl-r23 (signals on M2 to M7, from synthesis): -11.1 ps at SS (36 mesh-stop inputs of u_tile5), hold +13.3 and +1.5 ps; cl-r26 (second machine, tile-r9's views): -3.2 ps at SS (7 endpoints), hold +12.9 and +3.8 ps | f23e664 and 350a5f0 on cl-r10's placement (b4ed678); 11ab782, cl-r19; 82ca914, cl-r23; 170a83a, cl-r26; `make cluster-cts-timing` |
-| top level slack, routed (sign-off) | 0 | setup -733.1 ps at SS, hold -221.6 ps at FF | 3767c3c, cl-r8, so_cl4 |
+| top level slack, routed (sign-off) | 0 | setup -467.1 ps at SS (output -489.3 ps), hold -190.6 ps at SS and -164.6 ps at FF, before the final stage's repairs; first pass: setup -733.1 ps, hold -221.6 ps | 3f5aae0, cl-r26, so_cl7; 3767c3c, cl-r8, so_cl4 |
 | top level slack, routed (flow, extracted, one mode and corner a session) | 0 | setup -586.0 ps at SS, -313.5 ps at FF; hold -188.4 ps at SS, -247.6 ps at FF; before the final stage's repairs | 11ab782, cl-r18, `make cluster-routed-timing` |
-| top level DRC and LVS | clean | 1,489 router markers (sign-off's check); drc 14 of 17 rules fail on 570 of 2,850 windows; lvs 118 shorts; cl-r18 (M8 open to signals, M8 closed over the tiles): 0 router markers after seven rounds, lvs passes, drc fails only M8.S.4 (4) and M8.S.5 (489) on signals on M8, routing fails only on 2,937 nets above M7 | 3767c3c, cl-r8, so_cl4; 11ab782 (strips' M5 at 10.8 um), cl-r18 on cl-r12's tree, so_r18 |
+| top level DRC and LVS | clean | routing check 0 violations, lvs passes, drc not yet run on it (before the final stage's repairs); first pass: 1,489 router markers, drc 14 of 17 rules fail, lvs 118 shorts | 3f5aae0, cl-r26, so_cl7; 3767c3c, cl-r8, so_cl4 |
 | channels between tiles, outline | at most 12 um, about 2:1 | 11.872 and 11.880 um, 747.792 x 373.14 um (2.004:1) | 1b181ad, cl-r7, own check-targets |
 | record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | 3246d26, cl-r8, own check-record-latency on the routed top |
 | scan chains | every flop on a chain | tile 4 x 2,346; cluster 16 of 5,287 to 5,288, all shift | 3767c3c, tile-r7 and cl-r8, own check-scan-shift |
-| mesh-stop, AXI, status budgets | 722 ps, 1,000 ps, 556 ps | output setup -144.4 ps at SS (ms6_req_data[32]), output hold -128.7 ps at FF; clk_axi port skew 229.4 ps (limit 111.1) | 3767c3c, cl-r8, so_cl4 |
-| stall-free forwarding change | no stall cycle | specified, model passes (16.6M states), 17 of 17 home cases on the patched RTL; same-chunk trials of the bench: 11 stall cycles frozen, 0 with forwarding; physical ECO of 1,907 cells added and 718 removed, proved equal to the patched synthesis, routed with 0 markers; tile with the change: SIGNOFF PASS, setup +8.0 ps at SS, hold +6.6 ps at FF; on tile-r9: SIGNOFF PASS, setup +7.9 ps, hold +4.0 ps, 1,245 cells added and 718 removed, the router's 1,619 markers not reconciled with sign-off's 0 | e8a683b, `make model`, `make test-home-eco`; 36145a4, bench `+test=hot_line`; fcb2701, eco-t4, so_eco4; 170a83a, eco-t5, so_eco5 |
+| mesh-stop, AXI, status budgets | 722 ps, 1,000 ps, 556 ps | output setup -489.3 ps at SS (ms5_req_valid), output hold -151.9 ps at FF (ms0_req_data[99]); clk_axi port skew 52.3 ps (limit 111.1) | 3f5aae0, cl-r26, so_cl7 |
+| stall-free forwarding change | no stall cycle | specified, model passes (16.6M states), 17 of 17 home cases on the patched RTL; same-chunk trials of the bench: 11 stall cycles frozen, 0 with forwarding; physical ECO of 1,907 cells added and 718 removed, proved equal to the patched synthesis, routed with 0 markers; tile with the change: SIGNOFF PASS, setup +8.0 ps at SS, hold +6.6 ps at FF; on tile-r9: SIGNOFF PASS, setup +7.9 ps, hold +4.0 ps, 1,245 cells added and 718 removed, the router's 1,619 markers not reconciled with sign-off's 0; routed once a session: SIGNOFF PASS, setup +5.7 ps, hold +3.8 ps, 0 router markers | e8a683b, `make model`, `make test-home-eco`; 36145a4, bench `+test=hot_line`; fcb2701, eco-t4, so_eco4; 170a83a, eco-t5, so_eco5; 3188ca4, eco-t6, so_eco6 |
 
 The tile figures marked sign-off come from `signoff run signoff/cta_tile.toml`
 on the routed tile after its hold ECO (runs/tile-route.rst, runs/signoff.csv). Figures of the
@@ -153,9 +168,9 @@ Release 1.0 has not been made: the frozen top level, and the top level
 with the forwarding change, are not signed off. Closed: the RTL and its
 verification at both levels, the frozen tile (SIGNOFF PASS on tile-r7 and on tile-r9), the forwarding
 change's specification, model, review, testbench and patch, the tile with
-the change (SIGNOFF PASS, so_eco4 on tile-r7 and so_eco5 on tile-r9, the
-latter with its route's router markers not reconciled), and the hand-off and integration notes. Open: the route of the flow's own top level, its
-final-stage repairs, and its sign-off classes (`signoff/pending`), the top level with the changed
+the change (SIGNOFF PASS, so_eco4 on tile-r7, so_eco5 and so_eco6 on
+tile-r9), the detailed route of the flow's own top level (no marker), and the hand-off and integration notes. Open: the
+top level's final-stage repairs, whose route does not yet converge, and its sign-off classes (`signoff/pending`), the top level with the changed
 tile, and one `make signoff` from a clean checkout.
 
 ## Documents
@@ -175,7 +190,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, and rumur for the models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (also `.ci/run`), in three lanes: bench, coverage and the tile's mutant draw at both levels with the home cases, the cluster's mutant draw, and tile placement and its checks beside the top's netlist, with early sign-off at both levels (29 minutes for a clean clone at 9ec8fd9, the tile's synthesis and placement taking about 22 of them; 34 minutes at a12a62b beside three routing runs, 23 at cf0be51 alone, 25 at ef05b8b alone; 42 at ef1adff, with the function checks in one lane, beside a global route of the top and a sign-off drc run, tile placement taking 1,930 s against 1,162 s at ef05b8b; 17 at 1b92eba on a second machine, beside the top's global route and the forwarding change's route on 4 threads, tile placement taking 796 s) |
+| `make ci` | the landing checks (also `.ci/run`), in three lanes: bench, coverage and the tile's mutant draw at both levels with the home cases, the cluster's mutant draw, and tile placement and its checks beside the top's netlist, with early sign-off at both levels (29 minutes for a clean clone at 9ec8fd9, the tile's synthesis and placement taking about 22 of them; 34 minutes at a12a62b beside three routing runs, 23 at cf0be51 alone, 25 at ef05b8b alone; 42 at ef1adff, with the function checks in one lane, beside a global route of the top and a sign-off drc run, tile placement taking 1,930 s against 1,162 s at ef05b8b; 17 at 1b92eba on a second machine, beside the top's global route and the forwarding change's route on 4 threads, tile placement taking 796 s; 19 at 3f5aae0, beside the top's design-rule ECO) |
 | `make tile-place` | tile synthesis, floorplan and placement in `build/cta_tile` |
 | `make tile-check`, `make tile-flow-check` | floorplan and scan targets; constraints, macros and supplies of the placed tile |
 | `make tile-gds`, `make tile-views` | tile through routing to GDS, and its views for the top (LEF, Liberty, netlist, SPEF) |
