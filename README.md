@@ -150,7 +150,7 @@ Targets against measured results:
 | top level setup after the clock tree, SS | 0 | -90.1 ps (flow), hold +5.2 ps at FF; global route overflow 344 | 3246d26, cl-r8 |
 | top level setup after the clock tree, one corner a session | 0 | cl-r11: -28.3 ps at SS (3 endpoints), hold +6.8 ps at SS and +2.4 ps at FF, global route overflow 0; cl-r12 (clock wires estimated at M6): -18.9 ps at SS (94 mesh-stop inputs of u_tile4), hold +8.9 and +5.2 ps (placement estimate); cl-r19 (this pass's grid and placement): -23.7 ps at SS (38 endpoints), hold +7.6 and +4.3 ps; cl-r23 (signals on M2 to M7, from synthesis): -11.1 ps at SS (36 mesh-stop inputs of u_tile5), hold +13.3 and +1.5 ps; cl-r26 (second machine, tile-r9's views): -3.2 ps at SS (7 endpoints), hold +12.9 and +3.8 ps | f23e664 and 350a5f0 on cl-r10's placement (b4ed678); 11ab782, cl-r19; 82ca914, cl-r23; 170a83a, cl-r26; `make cluster-cts-timing` |
 | top level slack, routed (sign-off) | 0 | setup -467.1 ps at SS (output -489.3 ps), hold -190.6 ps at SS and -164.6 ps at FF, before the final stage's repairs; first pass: setup -733.1 ps, hold -221.6 ps | 3f5aae0, cl-r26, so_cl7; 3767c3c, cl-r8, so_cl4 |
-| top level slack, routed (flow, extracted, one mode and corner a session) | 0 | setup -586.0 ps at SS, -313.5 ps at FF; hold -188.4 ps at SS, -247.6 ps at FF; before the final stage's repairs | 11ab782, cl-r18, `make cluster-routed-timing` |
+| top level slack, routed (flow, extracted, one mode and corner a session) | 0 | setup -489.3 ps at SS, -250.0 ps at FF; hold -190.6 ps at SS, -164.6 ps at FF, before the final stage's repairs, equal to sign-off's (so_cl7) | 3f5aae0, cl-r26, `flow/lib/routed_timing.tcl` as `make cluster-routed-timing` runs it |
 | top level DRC and LVS | clean | routing check 0 violations, lvs passes, drc not yet run on it (before the final stage's repairs); first pass: 1,489 router markers, drc 14 of 17 rules fail, lvs 118 shorts | 3f5aae0, cl-r26, so_cl7; 3767c3c, cl-r8, so_cl4 |
 | channels between tiles, outline | at most 12 um, about 2:1 | 11.872 and 11.880 um, 747.792 x 373.14 um (2.004:1) | 1b181ad, cl-r7, own check-targets |
 | record latency, all 64 pairs | one latency | L = 3 for all 64 pairs | 3246d26, cl-r8, own check-record-latency on the routed top |
