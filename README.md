@@ -190,7 +190,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, and rumur for the models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (also `.ci/run`), in three lanes: bench, coverage and the tile's mutant draw at both levels with the home cases, the cluster's mutant draw, and tile placement and its checks beside the top's netlist, with early sign-off at both levels (29 minutes for a clean clone at 9ec8fd9, the tile's synthesis and placement taking about 22 of them; 34 minutes at a12a62b beside three routing runs, 23 at cf0be51 alone, 25 at ef05b8b alone; 42 at ef1adff, with the function checks in one lane, beside a global route of the top and a sign-off drc run, tile placement taking 1,930 s against 1,162 s at ef05b8b; 17 at 1b92eba on a second machine, beside the top's global route and the forwarding change's route on 4 threads, tile placement taking 796 s; 19 at 3f5aae0, beside the top's design-rule ECO) |
+| `make ci` | the landing checks (also `.ci/run`), in three lanes: bench, coverage and the tile's mutant draw at both levels with the home cases, the cluster's mutant draw, and tile placement and its checks beside the top's netlist, with early sign-off at both levels (29 minutes for a clean clone at 9ec8fd9, the tile's synthesis and placement taking about 22 of them; 34 minutes at a12a62b beside three routing runs, 23 at cf0be51 alone, 25 at ef05b8b alone; 42 at ef1adff, with the function checks in one lane, beside a global route of the top and a sign-off drc run, tile placement taking 1,930 s against 1,162 s at ef05b8b; 17 at 1b92eba on a second machine, beside the top's global route and the forwarding change's route on 4 threads, tile placement taking 796 s; 19 at 3f5aae0, beside the top's design-rule ECO; 16 at 64d34e4 alone) |
 | `make tile-place` | tile synthesis, floorplan and placement in `build/cta_tile` |
 | `make tile-check`, `make tile-flow-check` | floorplan and scan targets; constraints, macros and supplies of the placed tile |
 | `make tile-gds`, `make tile-views` | tile through routing to GDS, and its views for the top (LEF, Liberty, netlist, SPEF) |
