@@ -235,16 +235,20 @@ The tile is timed alone with the budgets below, derived from the top level's
 paths to and from its pins (specification, Section 12.2). They must hold at
 all eight placements.
 
-================================ ====== =================== ===================
-ports                            mode   input delay max     output delay max
-================================ ====== =================== ===================
-``ms_*``                         func   833 ps (75%)        833 ps (75%)
-all other ports                  func   667 ps (60%)        667 ps (60%)
-all ports                        shift  6 ns                6 ns
-================================ ====== =================== ===================
+================================ ====== =================== =================== ===================
+ports                            mode   input delay max     output delay max    input and output
+                                                                                delay min
+================================ ====== =================== =================== ===================
+``ms_*``                         func   912 ps (82%)        912 ps (82%)        -40 ps
+all other ports                  func   667 ps (60%)        667 ps (60%)        -40 ps
+all ports                        shift  6 ns                6 ns                0
+================================ ====== =================== =================== ===================
 
-The mesh-stop budget of the tile is the cluster's 722 ps plus 111 ps for the
-port buffer, the route on M7 across the front-row tile and 20 ps of margin.
+The mesh-stop budget of the tile is the cluster's 722 ps plus 190 ps for the
+port buffer, the route on M7 across the front-row tile, 80 ps for the clock
+variation between the levels and 20 ps of margin. Of the 80 ps hold cost of
+that variation, the tile's minimum budgets take 40 ps and the top level the
+other 40 ps.
 
 6 Power
 =======

@@ -776,8 +776,9 @@ tile's west edge (35.4 to 134.4 um for the north pins), between the M7
 supply straps over the tile (Section 11.2).
 
 No register is added on the mesh-stop paths, so the 389 ps left of the
-period after the 722 ps budget covers the port buffer, the route and the
-tile's own path to its port register.
+period after the 722 ps budget covers the port buffer, the route, the clock
+variation between the levels (Section 10.3) and the tile's own path to its
+port register (Section 12.2).
 
 10.3 Clock distribution
 -----------------------
@@ -836,11 +837,11 @@ A path between a tile and the top level shares only the port, the spines'
 root buffer and, for a back-row tile, the back-row spine up to its branch,
 so most of the insertion of about 830 ps is not common to its two clock
 paths. With the 5% derates on each side that costs about 0.05 x 2 x 800 =
-80 ps of setup and hold on every such path. The same holds
-between the two sides of the register tree only below their last common
-buffer. A faster feed would need clock wires above M7, which the top level
-does not route (Section 10.2), so the cost is taken in the budgets of
-Section 12.2.
+80 ps of setup and hold on every such path. The same holds between the two
+sides of the register tree only below their last common buffer. A faster
+feed would need clock wires above M7, which the top level does not route
+(Section 10.2), so the cost is taken in the tile's port budgets, setup and
+hold alike (Section 12.2).
 
 The ``clk_axi`` domain (103 registers and three clock gates, in the west
 strip and in the crossbar strip west of its middle) is built by the tree builder below the divider's gate. The builder
@@ -1016,23 +1017,29 @@ specification. They count from the mean clock arrival at the registers.
 The tile is timed alone with the budgets below, derived from the top level's
 paths to and from its pins.
 
-================================ ====== =================== ===================
-ports                            mode   input delay max     output delay max
-================================ ====== =================== ===================
-``ms_*``                         func   833 ps (75%)        833 ps (75%)
-all other ports                  func   667 ps (60%)        667 ps (60%)
-all ports                        shift  6 ns                6 ns
-================================ ====== =================== ===================
+================================ ====== =================== =================== ===================
+ports                            mode   input delay max     output delay max    input and output
+                                                                                delay min
+================================ ====== =================== =================== ===================
+``ms_*``                         func   912 ps (82%)        912 ps (82%)        -40 ps
+all other ports                  func   667 ps (60%)        667 ps (60%)        -40 ps
+all ports                        shift  6 ns                6 ns                0
+================================ ====== =================== =================== ===================
 
-The mesh-stop budget is the cluster's 722 ps plus 111 ps for the top level:
+The mesh-stop budget is the cluster's 722 ps plus 190 ps for the top level:
 about 40 ps for the port buffer in the south strip, about 50 ps for the route
-of about 150 um on M7 from the strip to a back-row tile, and 20 ps of margin.
-The tile keeps 278 ps from its pin to its port register.
+of about 150 um on M7 from the strip to a back-row tile, 80 ps for the clock
+variation between the levels (Section 10.3) and 20 ps of margin. The tile
+keeps 199 ps from its pin to its port register.
 
 The north pins connect to the crossbar. The top level's leg takes about 60 ps
 of clock-to-output or setup, 40 ps of buffer, 50 ps for about 150 um of M7
-across the neighbouring tile and about 50 ps of clock skew between the levels,
-which is about 225 ps of the 444 ps left to it by the tile's 667 ps.
+across the neighbouring tile and 80 ps for the clock variation between the
+levels, which is about 230 ps of the 444 ps left to it by the tile's 667 ps.
+
+The minimum delay of -40 ps at every functional port makes the tile take
+40 ps of the 80 ps hold cost of that clock variation, and the top level takes
+the other 40 ps.
 
 In shift mode a chain passes from one tile's ``scan_out`` to the next
 element of its chain at the top level or in the west strip. The tile keeps

@@ -119,7 +119,11 @@ for {set round 0} {$round < 4} {incr round} {
       get_full_name [get_property $path endpoint]
     }]
     foreach name $endpoints {
-      set endpoint [get_pins $name]
+      # An output port is an endpoint too, with its negative minimum budget.
+      set endpoint [get_pins -quiet $name]
+      if {$endpoint eq ""} {
+        set endpoint [get_ports $name]
+      }
       set path [lindex [find_timing_paths -path_delay min -corner $corner -to $endpoint] 0]
       if {[get_property $path slack] >= $hold_margin} continue
       set best ""

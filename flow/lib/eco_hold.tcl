@@ -63,8 +63,18 @@ proc path_cells {path} {
   return $cells
 }
 
+# A hold endpoint is a pin, or an output port, whose minimum budget is
+# negative (constraints/cta_tile.sdc).
+proc endpoint_object {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    return $pin
+  }
+  return [get_ports $name]
+}
+
 proc endpoint_slack {name side} {
-  set path [lindex [find_timing_paths -path_delay $side -to [get_pins $name]] 0]
+  set path [lindex [find_timing_paths -path_delay $side -to [endpoint_object $name]] 0]
   return [get_property $path slack]
 }
 
@@ -129,7 +139,7 @@ if {$step eq "swap"} {
   set worst [worst_slack -max]
   foreach {name slack} [read_pairs $plan_file] {
     # Paths go stale with the next search, so only the cells are kept.
-    set path [lindex [find_timing_paths -path_delay min -to [get_pins $name]] 0]
+    set path [lindex [find_timing_paths -path_delay min -to [endpoint_object $name]] 0]
     set cells [lreverse [path_cells $path]]
     set start [endpoint_slack $name max]
     foreach inst $cells {
@@ -163,12 +173,28 @@ if {$step eq "swap"} {
 set delay_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 
 proc add_delay_cell {name cell} {
-  set pin [get_pins $name]
-  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set where [list -load_pins $pin]
+  } else {
+    # An output port: the cell drives the port's net, which the port's
+    # buffer drives to the port alone, and the buffer takes a new net.
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "ECO hold: no pin or port $name"
+    }
+    set box [$bterm getBBox]
+    set net [$bterm getNet]
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
+      error "ECO hold: the net of port $name has other loads"
+    }
+    set where [list -net [get_nets [$net getName]]]
+  }
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pin \
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell {*}$where \
     -location [list $x $y] -buffer_name hold_eco -net_name hold_eco_net]]
   return [list $inst $net]
 }
@@ -217,12 +243,22 @@ proc set_delay_cell {inst cell} {
 }
 
 proc remove_delay_cell {inst net} {
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
   set output [[$inst getFirstOutput] getNet]
   foreach sink [$output getITerms] {
     if {[$sink getInst] ne $inst} {
       $sink disconnect
-      $sink connect $net
+      $sink connect $input
     }
+  }
+  foreach port [$output getBTerms] {
+    $port disconnect
+    $port connect $input
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
@@ -378,7 +414,7 @@ if {$step eq "settle"} {
   }]
   set swaps 0
   foreach name $names {
-    set path [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0]
+    set path [lindex [find_timing_paths -path_delay max -to [endpoint_object $name]] 0]
     set cells [lreverse [path_cells $path]]
     foreach stage $cells {
       if {[endpoint_slack $name max] >= $setup_margin} break
