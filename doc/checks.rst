@@ -13,10 +13,12 @@ budgets with the paths that the cluster builds around each of the eight
 instances, does not count the register stages of the record crossbar, does
 not shift the scan chains and does not measure some targets of the
 requirements. Seven scripts of the project cover these points, and
-``make signoff`` runs them after the sign-off of both levels. Each is a make target that
-writes a short report under ``build/checks/<name>/`` and exits non-zero on a
-violation, and also when it cannot run (a missing input, a crash or a session
-that ends without its summary).
+``make signoff`` runs them after the sign-off of all four configurations,
+once on the frozen tile and cluster and once on the build with the
+forwarding change (Section 3). Each is a make target that writes a short
+report under ``build/checks/<name>/`` and exits non-zero on a violation, and
+also when it cannot run (a missing input, a crash or a session that ends
+without its summary).
 
 The checks and their failure conditions are listed below.
 
@@ -405,3 +407,44 @@ The simulation treats the gated ``clk_axi`` as arriving with ``clk``, so a
 hold race between the two clocks on a chain is not seen here. Shift timing
 is judged by the sign-off command in the ``shift`` mode. Verilator takes about
 half an hour to build the cluster's bench, and the fault run builds it again.
+
+3 Build with the forwarding change
+==================================
+
+``make signoff`` runs every check a second time, on the tile with the
+forwarding change and the top level that holds it, and fails when either
+build fails a check. The target ``check-<name>-eco`` runs ``check-<name>``
+with the inputs of that build, and ``check-<name>-fault-eco`` runs the fault
+twin on them, for each of the seven checks. Their reports are written under
+``build/checks/eco/<name>/``, so the two builds never overwrite each other's.
+Only the cell models in ``build/checks/cells/`` are shared.
+
+The inputs of both builds are listed below. ``<tile>`` stands for
+``results/asap7/cta_tile/base`` and ``<top>`` for
+``results/asap7/cta_cluster/base`` in the build folder named.
+
+=========================== ======================================== ============================================================
+input                       frozen build                             build with the forwarding change
+=========================== ======================================== ============================================================
+tile netlist                ``build/cta_tile/<tile>/6_final.v``      ``build/cta_tile_eco/<tile>/6_final.v``
+tile Liberty and parasitics ``build/cta_tile/views/``                ``build/cta_tile_eco/views/``
+tile database               ``build/cta_tile/<tile>/6_final.odb``    ``build/cta_tile_eco/<tile>/6_final.odb``
+cluster netlist             ``build/cta_cluster/<top>/6_final.v``    ``build/cta_cluster_eco/<top>/6_final.v``
+cluster parasitics          ``build/cta_cluster/<top>/6_final.spef`` ``build/cta_cluster_eco/<top>/routed_timing_func_slow.spef``
+cluster database            ``build/cta_cluster/<top>/6_final.odb``  ``build/cta_cluster_eco/<top>/6_final.odb``
+tile port budgets           ``signoff/cta_tile.toml``                ``signoff/cta_tile_eco.toml``
+RTL of the four-state run   ``rtl/``                                 ``build/eco/rtl/``
+sign-off reports            ``build/signoff/cta_tile/`` and          ``build/signoff/cta_tile_eco/`` and
+                            ``build/signoff/cta_cluster/``           ``build/signoff/cta_cluster_eco/``
+scan chain lists            ``scan_chains.txt`` of each level        those of the frozen build
+tile synthesized database   ``build/cta_tile/<tile>/1_synth.odb``    that of the frozen build
+=========================== ======================================== ============================================================
+
+The top level of the forwarding change keeps its routed database, and its
+parasitics are the extraction that its routed timing step writes from that
+database. ASAP7 has one set of extraction rules, so that file serves every
+corner and mode. The change writes no scan chain list and no synthesized
+database. Its netlists are therefore held to the frozen levels' chain lists,
+and a flop that the change adds off the chains fails the flop count of
+Section 2.1. The start utilization of Section 2.3 is that of the frozen tile,
+whose floorplan the change keeps.

@@ -54,9 +54,14 @@ done
 # Own checks
 # ------------------------------------------------------------------------------
 
-for target in check-flat-timing check-port-budgets check-record-latency check-clock-slew \
-              check-scan-shift check-xprop check-targets; do
-  step "$target" make --no-print-directory "$target"
+checks=(check-flat-timing check-port-budgets check-record-latency check-clock-slew
+        check-scan-shift check-xprop check-targets)
+
+# The frozen build, then the forwarding change
+for build in "" -eco; do
+  for target in "${checks[@]}"; do
+    step "$target$build" make --no-print-directory "$target$build"
+  done
 done
 
 # ------------------------------------------------------------------------------

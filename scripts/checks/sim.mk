@@ -8,8 +8,8 @@
 # under build/checks/NAME and fails on any miss. Each -fault target passes
 # only when its check fails on a planted fault.
 
-CHECK_WORK  := build/checks
-CHECK_CELLS := $(CHECK_WORK)/cells/asap7_cells.v
+CHECK_WORK  ?= build/checks
+CHECK_CELLS := build/checks/cells/asap7_cells.v
 
 .PHONY: check-scan-shift check-scan-shift-fault check-xprop check-xprop-fault \
         check-targets check-targets-fault
@@ -66,12 +66,13 @@ check-scan-shift-fault: $(CHECK_CELLS)
 # Four-state simulation
 # ------------------------------------------------------------------------------
 
+XPROP_RTL_DIR         ?= rtl
 XPROP_TILE_NETLIST    ?= $(TILE_RESULTS)/6_final.v
 XPROP_CLUSTER_NETLIST ?= $(CLUSTER_RESULTS)/6_final.v
 XPROP_CYCLES          ?= 3000
 XPROP_NETLIST_CYCLES  ?= 600
 
-XPROP = CELLS=$(CHECK_CELLS) bash scripts/checks/xprop.sh
+XPROP = CELLS=$(CHECK_CELLS) RTL_DIR=$(abspath $(XPROP_RTL_DIR)) bash scripts/checks/xprop.sh
 
 # The RTL and the final netlist both run, whatever the first gives.
 check-xprop: $(CHECK_CELLS)

@@ -10,7 +10,7 @@
 
 STA ?= sta
 
-TIMING_CHECK_DIR := build/checks
+TIMING_CHECK_DIR ?= build/checks
 TIMING_LIB_DIR   ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TIMING_SRAM_LIB  ?= $(TIMING_LIB_DIR)/fakeram7_64x256.lib
 TIMING_SCRIPTS   := scripts/checks
@@ -30,9 +30,10 @@ TIMING_PARASITICS ?= extracted
 
 TIMING_ESTIMATE_DIR := $(TIMING_CHECK_DIR)/estimated
 
-TIMING_TILE_LIB_SS ?= $(TILE_VIEW_DIR)/cta_tile_ss.lib
-TIMING_TILE_LIB_TT ?= $(TILE_VIEW_DIR)/cta_tile_tt.lib
-TIMING_TILE_LIB_FF ?= $(TILE_VIEW_DIR)/cta_tile_ff.lib
+TIMING_TILE_VIEWS  ?= $(TILE_VIEW_DIR)
+TIMING_TILE_LIB_SS ?= $(TIMING_TILE_VIEWS)/cta_tile_ss.lib
+TIMING_TILE_LIB_TT ?= $(TIMING_TILE_VIEWS)/cta_tile_tt.lib
+TIMING_TILE_LIB_FF ?= $(TIMING_TILE_VIEWS)/cta_tile_ff.lib
 
 ifeq ($(TIMING_PARASITICS),estimated)
 TIMING_TILE_ODB        ?= $(TILE_RESULTS)/3_place.odb
@@ -54,9 +55,9 @@ endif
 
 # The tile's parasitics come with its views, one file a corner. ASAP7 has one
 # set of extraction rules, so the cluster's single file serves every corner.
-TIMING_TILE_SPEF_SS    ?= $(or $(TIMING_TILE_SPEF),$(TILE_VIEW_DIR)/cta_tile_ss.spef)
-TIMING_TILE_SPEF_TT    ?= $(or $(TIMING_TILE_SPEF),$(TILE_VIEW_DIR)/cta_tile_tt.spef)
-TIMING_TILE_SPEF_FF    ?= $(or $(TIMING_TILE_SPEF),$(TILE_VIEW_DIR)/cta_tile_ff.spef)
+TIMING_TILE_SPEF_SS    ?= $(or $(TIMING_TILE_SPEF),$(TIMING_TILE_VIEWS)/cta_tile_ss.spef)
+TIMING_TILE_SPEF_TT    ?= $(or $(TIMING_TILE_SPEF),$(TIMING_TILE_VIEWS)/cta_tile_tt.spef)
+TIMING_TILE_SPEF_FF    ?= $(or $(TIMING_TILE_SPEF),$(TIMING_TILE_VIEWS)/cta_tile_ff.spef)
 TIMING_CLUSTER_SPEF_SS ?= $(TIMING_CLUSTER_SPEF)
 TIMING_CLUSTER_SPEF_TT ?= $(TIMING_CLUSTER_SPEF)
 TIMING_CLUSTER_SPEF_FF ?= $(TIMING_CLUSTER_SPEF)

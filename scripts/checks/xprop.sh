@@ -29,6 +29,8 @@ fail() {
 sources=("$CELLS" "$root/rtl/models/fakeram7_64x256.sv")
 case $SOURCE in
   rtl)
+    # RTL_DIR selects a patched copy, such as the forwarding change's
+    rtl_dir=${RTL_DIR:-$root/rtl}
     rtl=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("designs/cta_cluster.json"))["files"]))') \
       || fail "the cluster's file list could not be read"
     # Icarus does not parse concurrent assertions with implication and
@@ -36,9 +38,10 @@ case $SOURCE in
     # protocol, not values, and the bench of sign-off runs them.
     mkdir -p "$OUT/rtl_copy"
     for file in $rtl; do
-      [ -s "$root/$file" ] || fail "$root/$file is missing"
+      file=$rtl_dir/${file#rtl/}
+      [ -s "$file" ] || fail "$file is missing"
       copy="$OUT/rtl_copy/$(basename "$file")"
-      removed=$(python3 - "$root/$file" "$copy" <<'PY'
+      removed=$(python3 - "$file" "$copy" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 pattern = re.compile(r"assert\s+property\s*\(.*?\)\s*\)\s*;", re.S)
