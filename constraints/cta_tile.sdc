@@ -60,21 +60,23 @@ set mesh_outputs  [get_ports {ms_req_valid ms_req_data[*] ms_rsp_credit}]
 set north_inputs  [get_ports -filter "direction == input && name !~ ms_* && name != clk" *]
 set north_outputs [get_ports -filter "direction == output && name !~ ms_*" *]
 
-# Mesh stop: the cluster's 722 ps plus 190 ps for the top level's port buffer,
-# route, clock variation and margin. North edge: 60% of the period. Every func
-# port takes 40 ps of the 80 ps hold cost of the clock variation between the
-# levels, and the top level the rest. Shift: 6 ns outside every port, so that
-# a chain hop from one tile to the next keeps 2 ns for the top.
+# Mesh stop: the cluster's 722 ps plus 150 ps for the top level's port
+# buffer, route, clock variation and margin. North edge: 60% of the period.
+# The budgets count from a derated register arrival inside the tile, so this
+# session already takes the clock variation of the tile's own insertion, and
+# only the top level's part of it is in the budgets. Shift: 6 ns outside
+# every port, so that a chain hop from one tile to the next keeps 2 ns for
+# the top.
 set budget [dict get {
-  func  {mesh 912  north 667  least -40}
-  shift {mesh 6000 north 6000 least 0}
+  func  {mesh 872  north 667}
+  shift {mesh 6000 north 6000}
 } $mode]
 
 set_input_delay  {*}$outside -max [dict get $budget mesh]  $mesh_inputs
-set_input_delay  {*}$outside -min [dict get $budget least] $mesh_inputs
+set_input_delay  {*}$outside -min 0                        $mesh_inputs
 set_output_delay {*}$outside -max [dict get $budget mesh]  $mesh_outputs
-set_output_delay {*}$outside -min [dict get $budget least] $mesh_outputs
+set_output_delay {*}$outside -min 0                        $mesh_outputs
 set_input_delay  {*}$outside -max [dict get $budget north] $north_inputs
-set_input_delay  {*}$outside -min [dict get $budget least] $north_inputs
+set_input_delay  {*}$outside -min 0                        $north_inputs
 set_output_delay {*}$outside -max [dict get $budget north] $north_outputs
-set_output_delay {*}$outside -min [dict get $budget least] $north_outputs
+set_output_delay {*}$outside -min 0                        $north_outputs

@@ -100,8 +100,8 @@ A pin is read at the cells on its net inside the tile, so the short wire
 from the tile's edge to its first cell counts against the cluster. The
 budgets are read from the tile's sign-off configuration, where for each key
 the first ``[[timing.port]]`` entry that names the pin and the mode binds
-(``ms_*`` 912 ps, other pins 667 ps and -40 ps minimum in func mode, every
-pin 6 ns and 0 ps in shift mode). The report
+(``ms_*`` 872 ps and other pins 667 ps in func mode, every pin 6 ns in
+shift mode, and a minimum of 0 ps at every pin). The report
 gives the worst margin of each instance by direction and check with its pin,
 a table of the worst margin of each pin group (``ms_*``, scan and the other
 north pins), and the pins without a timed path.

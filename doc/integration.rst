@@ -235,20 +235,21 @@ The tile is timed alone with the budgets below, derived from the top level's
 paths to and from its pins (specification, Section 12.2). They must hold at
 all eight placements.
 
-================================ ====== =================== =================== ===================
-ports                            mode   input delay max     output delay max    input and output
-                                                                                delay min
-================================ ====== =================== =================== ===================
-``ms_*``                         func   912 ps (82%)        912 ps (82%)        -40 ps
-all other ports                  func   667 ps (60%)        667 ps (60%)        -40 ps
-all ports                        shift  6 ns                6 ns                0
-================================ ====== =================== =================== ===================
+================================ ====== =================== ===================
+ports                            mode   input delay max     output delay max
+================================ ====== =================== ===================
+``ms_*``                         func   872 ps (78%)        872 ps (78%)
+all other ports                  func   667 ps (60%)        667 ps (60%)
+all ports                        shift  6 ns                6 ns
+================================ ====== =================== ===================
 
-The mesh-stop budget of the tile is the cluster's 722 ps plus 190 ps for the
-port buffer, the route on M7 across the front-row tile, 80 ps for the clock
-variation between the levels and 20 ps of margin. Of the 80 ps hold cost of
-that variation, the tile's minimum budgets take 40 ps and the top level the
-other 40 ps.
+The minimum input and output delay is 0 at every port. The mesh-stop budget
+of the tile is the cluster's 722 ps plus 150 ps for the port buffer, the
+route on M7 across the front-row tile, 40 ps for the top level's part of the
+clock variation between the levels and 20 ps of margin. The tile's own part
+of that variation, setup and hold, is inside its timing, because its
+budgets count from a derated register arrival inside the tile
+(specification, Section 10.3).
 
 6 Power
 =======

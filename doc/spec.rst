@@ -840,8 +840,12 @@ paths. With the 5% derates on each side that costs about 0.05 x 2 x 800 =
 80 ps of setup and hold on every such path. The same holds between the two
 sides of the register tree only below their last common buffer. A faster
 feed would need clock wires above M7, which the top level does not route
-(Section 10.2), so the cost is taken in the tile's port budgets, setup and
-hold alike (Section 12.2).
+(Section 10.2), so the cost is taken in the budgets of Section 12.2. The
+tile's budgets count from a derated register arrival inside the tile, so the
+tile's own timing already carries the part of the cost that falls on its
+insertion of about 430 ps at SS (about 0.05 x 2 x 430 = 43 ps). The part
+that falls on the top level's insertion to the tile pin, about 0.05 x 2 x
+400 = 40 ps, is left to the top level in the tile's budgets.
 
 The ``clk_axi`` domain (103 registers and three clock gates, in the west
 strip and in the crossbar strip west of its middle) is built by the tree builder below the divider's gate. The builder
@@ -1017,29 +1021,31 @@ specification. They count from the mean clock arrival at the registers.
 The tile is timed alone with the budgets below, derived from the top level's
 paths to and from its pins.
 
-================================ ====== =================== =================== ===================
-ports                            mode   input delay max     output delay max    input and output
-                                                                                delay min
-================================ ====== =================== =================== ===================
-``ms_*``                         func   912 ps (82%)        912 ps (82%)        -40 ps
-all other ports                  func   667 ps (60%)        667 ps (60%)        -40 ps
-all ports                        shift  6 ns                6 ns                0
-================================ ====== =================== =================== ===================
+================================ ====== =================== ===================
+ports                            mode   input delay max     output delay max
+================================ ====== =================== ===================
+``ms_*``                         func   872 ps (78%)        872 ps (78%)
+all other ports                  func   667 ps (60%)        667 ps (60%)
+all ports                        shift  6 ns                6 ns
+================================ ====== =================== ===================
 
-The mesh-stop budget is the cluster's 722 ps plus 190 ps for the top level:
+The minimum input and output delay is 0 at every port in both modes.
+
+The mesh-stop budget is the cluster's 722 ps plus 150 ps for the top level:
 about 40 ps for the port buffer in the south strip, about 50 ps for the route
-of about 150 um on M7 from the strip to a back-row tile, 80 ps for the clock
-variation between the levels (Section 10.3) and 20 ps of margin. The tile
-keeps 199 ps from its pin to its port register.
+of about 150 um on M7 from the strip to a back-row tile, 40 ps for the top
+level's part of the clock variation between the levels (Section 10.3) and
+20 ps of margin. The tile keeps 239 ps from its pin to its port register.
 
 The north pins connect to the crossbar. The top level's leg takes about 60 ps
 of clock-to-output or setup, 40 ps of buffer, 50 ps for about 150 um of M7
-across the neighbouring tile and 80 ps for the clock variation between the
-levels, which is about 230 ps of the 444 ps left to it by the tile's 667 ps.
+across the neighbouring tile and 40 ps for its part of the clock variation,
+which is about 190 ps of the 444 ps left to it by the tile's 667 ps.
 
-The minimum delay of -40 ps at every functional port makes the tile take
-40 ps of the 80 ps hold cost of that clock variation, and the top level takes
-the other 40 ps.
+For hold, the tile's own part of the clock variation is likewise inside its
+timing. The top level's part is covered by the minimum delay of its own leg,
+the port buffer and the route, and the project's check of the port budgets
+measures the margin that remains at all eight placements.
 
 In shift mode a chain passes from one tile's ``scan_out`` to the next
 element of its chain at the top level or in the west strip. The tile keeps

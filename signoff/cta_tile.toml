@@ -53,14 +53,14 @@ reason = "the record thread field's high bit is 0 with two threads, and the cros
 [[timing.port]]
 name      = ["ms_*"]
 modes     = ["func"]
-input_ns  = [-0.04, 0.912]
-output_ns = [-0.04, 0.912]
+input_ns  = [0.0, 0.872]
+output_ns = [0.0, 0.872]
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [-0.04, 0.667]
-output_ns = [-0.04, 0.667]
+input_ns  = [0.0, 0.667]
+output_ns = [0.0, 0.667]
 
 [[timing.port]]
 name      = ["*"]

@@ -177,7 +177,7 @@ BUDGET_FAULT_DIR := $(TIMING_CHECK_DIR)/port-budgets-fault
 
 check-port-budgets-fault: $(FLAT_SUMMARIES)
 	@mkdir -p $(BUDGET_FAULT_DIR)
-	sed -e 's/0\.912\]/0.100]/; s/0\.667\]/0.100]/' $(BUDGET_LIMITS) > $(BUDGET_FAULT_DIR)/cta_tile.toml
+	sed -e 's/0\.872\]/0.100]/; s/0\.667\]/0.100]/' $(BUDGET_LIMITS) > $(BUDGET_FAULT_DIR)/cta_tile.toml
 	! cmp -s $(BUDGET_LIMITS) $(BUDGET_FAULT_DIR)/cta_tile.toml
 	if $(MAKE) --no-print-directory check-port-budgets BUDGET_LIMITS=$(BUDGET_FAULT_DIR)/cta_tile.toml \
 	  BUDGET_DIR=$(BUDGET_FAULT_DIR); then \
