@@ -134,8 +134,10 @@ data        [143:16] load data, byte k at ``[16+8k+7:16+8k]``; don't care for an
 A response is taken by the tile's thread that owns the tag. A response is
 dropped, and counted in the tile's ``DROPPED`` register, when its tag is not
 outstanding, when its generation differs from the entry's, when its type does
-not match the outstanding request, or when its type code is ``00`` or ``11``. A response with a non-zero status completes its
-request as usual and is counted in ``FABRIC``.
+not match the outstanding request, or when its type code is ``00`` or
+``11``. A response with a non-zero status completes its request as usual and
+is counted in ``FABRIC``. A dropped response is counted in ``DROPPED`` alone,
+whatever its status.
 
 3.3 Credits
 -----------
@@ -151,7 +153,12 @@ Each direction uses credits, with at most one credit returned per cycle.
 - Responses. The mesh stop sends a response only while it holds a response
   credit. The tile has two response slots. It returns one credit on
   ``ms<i>_rsp_credit`` in each of the first two cycles after its reset ends,
-  and afterwards one credit for each response that it has taken.
+  and afterwards one credit for each response that it has taken. The credit
+  of an acknowledge or of a dropped response is on ``ms<i>_rsp_credit`` two
+  cycles after the response was on ``ms<i>_rsp_valid``, and that of load data
+  in the cycle after the data leaves its slot, three cycles after at the
+  earliest. A credit due in a cycle that already returns one follows in a
+  later cycle.
 
 3.4 Requirements on the fabric
 ------------------------------
@@ -163,8 +170,8 @@ interface requirements of the cluster.
    registered at the tiles' response ports in the order of serialization, and
    at least one cycle apart.
 2. A load returns, for each byte, the value of the last store to that byte
-   serialized before the load, or the value of the image store of Section 3.5
-   of the specification.
+   serialized before the load, or the value of the image store of the run
+   (specification, Section 2.5).
 3. The data of a load that read a store is registered at the tile no more
    than D = 8 cycles before that store's acknowledge is registered.
 4. Every request receives exactly one response.
@@ -261,8 +268,8 @@ port                     dir   width  function
 ``cfg_addr[3:0]``        in    4      tile register number
 ``cfg_wdata[31:0]``      in    32     write data
 ``cfg_rdata[31:0]``      out   32     read data, zero when not answering
-``cfg_go``               in    1      every tile has finished its image pass
-``sts_done``             out   1      this tile's image stores are all acknowledged
+``cfg_go``               in    1      every tile reports ``done`` (Section 5.3)
+``sts_done``             out   1      ``done`` of ``CTRL`` (Section 5.3)
 ``sts_error``            out   1      this tile's home has counted an error since the last clear
 ``sts_idle``             out   1      no request outstanding and no record pending
 ======================== ===== ====== ===========================================================
@@ -298,13 +305,22 @@ crossbar register holds a constant.
 4.3 Order events and grants
 ---------------------------
 
-A tile emits an order event in the cycle in which it generates or releases a
-record. The response lane carries a commit, generated in the cycle the store
-acknowledge is registered at the response port, or else a released check. A
-check whose release falls in a cycle with a commit waits one cycle. The request
-lane carries an issue record, generated in the cycle the load request enters
-the request port register. The event outputs are registered, so an event
-appears at the pins in the cycle after its record was generated.
+A tile emits an order event for every record that it generates. Commits and
+checks use the response lane (``evt_rsp_*``), and issues use the request lane
+(``evt_req_*``). The event outputs are registered, so an event is on the pins
+in the cycle after its record is generated. The records are generated in the
+cycles below, counted at the tile's pins (specification, Section 4.1).
+
+======== ============================================================ ==================
+record   generated in                                                 event on the pins
+======== ============================================================ ==================
+issue    cycle q, with the load on ``ms_req_valid`` in cycle q        cycle q + 1
+commit   cycle a + 1, with the store acknowledge on ``ms_rsp_valid``  cycle a + 2
+         in cycle a
+check    cycle d + 9 at the earliest, with the load data on           the cycle after
+         ``ms_rsp_valid`` in cycle d, and never in the cycle after    the release
+         any acknowledge was on ``ms_rsp_valid``
+======== ============================================================ ==================
 
 A grant at the tile's pins in cycle g makes the tile launch the head record of
 that home's queue, which appears at ``rec_out`` in cycle g + 2. A tile receives
@@ -359,7 +375,7 @@ The cluster registers occupy the low part of the address space.
 address   name            type  content
 ========= =============== ===== =======================================================
 ``0x000`` ``ID``          RO    ``0x435441nn``, where nn is the number of threads per tile
-``0x004`` ``STATUS``      RO    [0] core in reset, [1] every tile has finished its image pass,
+``0x004`` ``STATUS``      RO    [0] core in reset, [1] every tile reports ``done`` (Section 5.3),
                                 [2] every tile is idle, [3] some tile has counted an error,
                                 [15:8] error flag of each tile
 ``0x008`` ``IRQ_ENABLE``  RW    [0] enables ``irq``; reset value 0
@@ -373,15 +389,17 @@ error. Reads of the broadcast window return SLVERR.
 5.3 Tile registers
 ------------------
 
-Each tile holds the registers below. The counters are 32 bits wide, wrap,
-and are cleared by the ``CLEAR`` command and by a core reset.
+Each tile holds the registers below. The counters are 32 bits wide and wrap.
+The ``CLEAR`` command and a core reset clear the counters, ``ERR0`` and
+``ERR1``, so that the next error is captured.
 
 === ============ ===== ============================================================================
 r   name         type  content
 === ============ ===== ============================================================================
 0   ``CTRL``     RW    write: [0] START, [1] STOP, [2] CLEAR (commands, read as zero); [5:4] PATTERN
                        (0 uniform, 1 hot-home, 2 hot-line, 3 uniform); read: [5:4] PATTERN,
-                       [8] running, [9] image pass in progress, [10] done, [11] idle
+                       [8] running (from START until the drain ends, the wait for ``cfg_go``
+                       included), [9] image pass in progress, [10] done, [11] idle
 1   ``SEED``     RW    LFSR seed of the run
 2   ``BASE``     RW    [25:0] hot set base, address bits [39:14]
 3   ``HOT``      RW    [7:0] hot line of the hot-line pattern, [10:8] hot home of the hot-home pattern
@@ -395,22 +413,35 @@ r   name         type  content
 11  ``FABRIC``   RO    responses with a non-zero status
 12  ``LINK``     RO    records received with a parity or sequence mismatch
 13  ``ERR0``     RO    first error: [31] valid, [26:24] source tile, [23:22] thread, [21:19] entry,
-                       [18:14] line, [13:12] chunk, [11:8] byte, [7:0] loaded value
+                       [18:14] line, [13:12] chunk, [11:8] byte (the lowest erroneous byte of
+                       the check), [7:0] loaded value
 14  ``ERR1``     RO    first error: [31:24] last value, [23:16] last version, [15:8] previous value,
                        [7:0] issue version
 15  ``LONG``     RO    checks sent with the long flag by this tile's threads
 === ============ ===== ============================================================================
 
 The registers ``SEED``, ``BASE``, ``HOT`` and ``PATTERN`` must not be written
-while a run is in progress. Their reset value is zero.
+while a run is in progress. Their reset value is zero. Every ``CTRL`` write
+writes PATTERN, so a command written during a run carries the run's pattern.
+Bits outside the fields read as zero and ignore writes.
+
+``done`` (``CTRL`` [10]) rises when every image store of the tile's run has
+been acknowledged. It falls at a core reset, at a START that starts a run and
+at every ``CTRL`` write with STOP to the tile, broadcast or its own.
 
 5.4 Run control
 ---------------
 
 A run is started by a broadcast write of ``CTRL`` with START set. Each tile
-then stores the image (Section 3.5 of the specification) over its own 32 homed
+then stores the image (specification, Section 2.5) over its own 32 homed
 lines, reports ``sts_done`` when every image store is acknowledged, and starts
 random traffic once ``cfg_go`` shows that all eight tiles are done. A STOP
 command ends the issue of new requests; outstanding requests complete and the
 tile becomes idle. A START while a run is in progress is ignored. The
 counters are read at any time.
+
+A START written to one tile (``TILE<t>_CTRL``) starts that tile alone. It
+stores its image and then waits until all eight tiles report ``done``. Because
+a STOP clears ``done``, a tile started alone after a broadcast STOP sends no
+random request until every tile has stored its image in a new run. A tile
+already in its random phase goes on when another tile's ``done`` falls.

@@ -91,7 +91,8 @@ one request every fourth cycle.
 A thread sends in a cycle only when all of the following hold: the run is in
 its image or random phase, an outstanding entry is free, the tile holds a
 request credit, the record source accepts the request's records
-(Section 4.2), and no other thread has the port.
+(Section 4.2), its previous request was sent at least three cycles before,
+and no other thread has the port.
 
 2.2 Request generation
 ----------------------
@@ -100,8 +101,9 @@ Each thread has a 32-bit Galois LFSR with the polynomial
 x^32 + x^22 + x^2 + x + 1, shifting right with the feedback mask
 ``0x80200003``. At START it is loaded with
 ``SEED ^ {tile, thread, 27'h0}``, or with 1 if that value is zero. It steps
-once for every request that the thread sends. The request is taken from the
-LFSR state as follows.
+once for every request that the thread sends. A request is taken from the
+state before its step, and image stores step it too. The fields are taken
+from the LFSR state as follows.
 
 ============ ============ ==============================================================
 field        LFSR bits    use
@@ -135,9 +137,13 @@ has been released and its order event sent; only then is it freed. A tag is
 therefore never reused while its issue version may still be read at the home.
 
 The entry keeps the request's kind, line, chunk and mask and, for a load, an
-age counter that starts when the request is sent and saturates above
-``LONG_LIMIT``. A check released more than 64 cycles after its request was
-sent carries the long flag and is counted as unverifiable at the home.
+age counter that saturates above ``LONG_LIMIT``. The age counts cycles from
+the one before the request is on ``ms_req_valid``, so it is 1 in the cycle in
+which the request is on ``ms_req_valid``. A check released while its load's
+age is above 64 carries the long flag and is counted as unverifiable at the
+home. With the check released at the earliest (Section 4.1), load data on
+``ms_rsp_valid`` 55 cycles after the request was on ``ms_req_valid`` makes the
+check long, and data 54 cycles after does not.
 
 Commit records of one line are generated at least one cycle apart (Section 3.4
 of the interface specification), and a commit generated in the cycle of the
@@ -154,7 +160,8 @@ A run has the phases below.
    lines ``t, t+8, ..., t+248`` with every chunk in order, 128 full-chunk
    stores in all, shared among the threads by order (store n is sent by
    thread ``n mod THREADS``). The tile raises ``sts_done`` once every image
-   store is acknowledged.
+   store is acknowledged, and drops it at a START and at a STOP (interface
+   specification, Section 5.3).
 3. Wait. The tile waits until ``cfg_go`` is high, which the configuration net
    raises once all eight tiles report ``sts_done``. No tile starts random
    traffic before every row of the hot set has been written in full.
@@ -175,8 +182,8 @@ response is then written into one of two response slots, from which it is
 steered to its thread by the tag's thread field (interface specification
 Section 3.7). A store acknowledge is always taken in
 the cycle after the port register. Load data is taken when the record source
-has a free check slot, and waits in its response slot otherwise. A credit is
-returned on ``ms_rsp_credit`` in the cycle after a slot is freed.
+has a free check slot, and waits in its response slot otherwise. Response
+credits are returned as the interface specification gives in Section 3.3.
 
 4 Record source
 ===============
@@ -184,14 +191,21 @@ returned on ``ms_rsp_credit`` in the cycle after a slot is freed.
 4.1 Records
 -----------
 
-The record source generates three kinds of record, in the cycle given:
+The record source generates three kinds of record, in the cycles given below
+in terms of the cycles at the tile's pins.
 
-- issue: when a load request enters the request port register;
-- commit: in the cycle in which the store acknowledge is held in the
-  response port register;
-- check: when the check is released, at least ``CHECK_DELAY`` cycles after
-  the load data left the response port register, and in a cycle with no
-  commit.
+- issue: in the cycle in which the load is on ``ms_req_valid``;
+- commit: in cycle a + 1 for a store acknowledge on ``ms_rsp_valid`` in
+  cycle a;
+- check: in cycle d + 9 at the earliest (``CHECK_DELAY`` + 1) for load data
+  on ``ms_rsp_valid`` in cycle d, later while it waits for a check slot, a
+  place in its home queue (Section 4.2) or the release of another check, and
+  never in the cycle after a response of the acknowledge type was on
+  ``ms_rsp_valid``, whether or not that response completes a store.
+
+A load on ``ms_req_valid`` in cycle a + 1 and an acknowledge on
+``ms_rsp_valid`` in cycle a, at the same tile or at two tiles, therefore give
+records of one cycle, and the commit is applied first (Section 6.1).
 
 Each record is appended to the queue of its line's home in the cycle it is
 generated, and its order event is emitted in the same cycle: commits and
@@ -254,7 +268,8 @@ The home keeps the following tables in flip-flops.
 ======================== ================== =========================================================
 table                    size               content
 ======================== ================== =========================================================
-line versions            32 x 8 bits        version of each line, incremented by every commit to it
+line versions            32 x 8 bits        version of each line, zero after reset, incremented by
+                                            every commit to it
 issue versions           8 x THREADS x 8    line version recorded by each load's issue record
                          x 8 bits
 row ages                 128 x 7 bits       commits to the row's line since the row was written,

@@ -271,6 +271,13 @@ module cta_rec_source
   record_t    response_record;
   logic       issue_valid;
   logic [2:0] request_home;
+  logic [2:0] issue_home;
+  logic [1:0] issue_thread;
+  logic [2:0] issue_entry;
+  logic [4:0] issue_line;
+  logic [1:0] issue_chunk;
+  logic [3:0] issue_first;
+  logic [3:0] issue_last;
   record_t    request_record;
   logic [2:0] release_home;
 
@@ -303,16 +310,39 @@ module cta_rec_source
     end
   end
 
-  assign issue_valid             = send_valid && send_load;
-  assign request_home            = send_line[2:0];
-  assign request_record.kind     = REC_ISSUE;
-  assign request_record.thread   = send_thread;
-  assign request_record.entry    = send_entry;
-  assign request_record.line     = send_line[7:3];
-  assign request_record.chunk    = send_chunk;
-  assign request_record.first    = send_first;
-  assign request_record.last     = send_last;
-  assign request_record.detail   = '0;
+  // The issue record of a load is made in the cycle in which the load is held
+  // in the request port register. A commit registered by the same edge is
+  // then made in the same cycle, and the response lane goes first.
+  assign request_home = send_line[2:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= send_valid && send_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_valid && send_load) begin
+      issue_home   <= send_line[2:0];
+      issue_thread <= send_thread;
+      issue_entry  <= send_entry;
+      issue_line   <= send_line[7:3];
+      issue_chunk  <= send_chunk;
+      issue_first  <= send_first;
+      issue_last   <= send_last;
+    end
+  end
+
+  assign request_record.kind   = REC_ISSUE;
+  assign request_record.thread = issue_thread;
+  assign request_record.entry  = issue_entry;
+  assign request_record.line   = issue_line;
+  assign request_record.chunk  = issue_chunk;
+  assign request_record.first  = issue_first;
+  assign request_record.last   = issue_last;
+  assign request_record.detail = '0;
 
   // ---------------------------------------------------------------------------
   // Order events
@@ -333,7 +363,7 @@ module cta_rec_source
         evt_rsp_home  <= response_home;
       end
       if (issue_valid) begin
-        evt_req_home <= request_home;
+        evt_req_home <= issue_home;
       end
     end
   end
@@ -376,7 +406,7 @@ module cta_rec_source
     for (int h = 0; h < TILES; h++) begin
       queue_ready[h]        = (write_pointer[h] != read_pointer[h]);
       append_response[h]    = (commit_valid && commit_home[h]) || (release_valid && release_home == 3'(h));
-      append_request[h]     = issue_valid && (request_home == 3'(h));
+      append_request[h]     = issue_valid && (issue_home == 3'(h));
       send_place[h]         = send_valid && (request_home == 3'(h));
       pick_place[h]         = pick_valid && (pick_home == 3'(h));
       reserve_place[h]      = send_place[h] && !send_load;

@@ -204,7 +204,7 @@ module cta_tile_ctl
       sts_idle  <= 1'b0;
       clear     <= 1'b0;
     end else begin
-      if (start) begin
+      if (start || stop_command) begin
         sts_done <= 1'b0;
       end else if (image_active && image_complete) begin
         sts_done <= 1'b1;

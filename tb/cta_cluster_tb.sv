@@ -247,6 +247,8 @@ module cta_cluster_tb;
   // ==========================================================================
 
   string   test_name;
+  string   tests [$];
+  string   current_test;
   longint  seed;
   int      errors;
   int      error_limit;
@@ -437,9 +439,17 @@ module cta_cluster_tb;
 
   task automatic stop_run();
     logic [31:0] data;
+    logic [31:0] drained_mask [TILES];
     int          polls;
     int          draining;
     longint      start;
+
+    // A tile whose image pass was acknowledged before the STOP must read
+    // done low once drained. Any other tile may still see its last image
+    // acknowledge after the STOP, so its done is left unchecked.
+    for (int t = 0; t < TILES; t++)
+      drained_mask[t] = (u_fabric.image_acks[t] >= u_fabric.IMAGE_STORES) ? 32'h0000_0d00 : 32'h0000_0900;
+
     u_fabric.hold_all_until = u_fabric.cycle + DRAIN_HOLD;
     reg_write(broadcast_address(REG_CTRL), CTRL_STOP | (32'(pattern) << 4));
     u_fabric.note_stop();
@@ -475,7 +485,7 @@ module cta_cluster_tb;
 
     // every tile idle once drained
     for (int t = 0; t < TILES; t++)
-      expect_read(tile_address(t, REG_CTRL), 32'h0000_0900, 32'h0000_0800, "CTRL of a drained tile");
+      expect_read(tile_address(t, REG_CTRL), drained_mask[t], 32'h0000_0800, "CTRL of a drained tile");
   endtask
 
   // A STOP that waits only for the fabric to drain and the tiles to idle,
@@ -502,6 +512,16 @@ module cta_cluster_tb;
   // ==========================================================================
   // Counter cross-checks
   // ==========================================================================
+
+  // done of every tile: image pass acknowledged, with no STOP written since
+  function automatic bit every_tile_done();
+    if (u_fabric.image_done_cycle < 0 || u_fabric.stop_at >= 0)
+      return 0;
+    for (int t = 0; t < TILES; t++)
+      if (u_fabric.tile_stop_at[t] >= 0)
+        return 0;
+    return 1;
+  endfunction
 
   localparam int STALLS_SMALL   = 1;
   localparam int STALLS_NONZERO = 2;
@@ -607,8 +627,7 @@ module cta_cluster_tb;
       fail("STALLS zero in hot traffic");
 
     reg_read(ADDR_STATUS, data);
-    if (data[0] || data[1] != (u_fabric.image_done_cycle >= 0) || !data[2] || data[3] != (flags != 0)
-        || data[15:8] != flags)
+    if (data[0] || data[1] != every_tile_done() || !data[2] || data[3] != (flags != 0) || data[15:8] != flags)
       fail($sformatf("STATUS %08h after the run, error flags expected %02h", data, flags));
     if (status != flags)
       fail($sformatf("status pins %02h, error flags expected %02h", status, flags));
@@ -714,7 +733,7 @@ module cta_cluster_tb;
 
     stop_run();
     check_counters(STALLS_SMALL);
-    expect_read(tile_address(5, REG_CTRL), 32'h0000_0937, 32'h0000_0800 | (32'(pattern) << 4), "CTRL after STOP");
+    expect_read(tile_address(5, REG_CTRL), 32'h0000_0d37, 32'h0000_0800 | (32'(pattern) << 4), "CTRL after STOP");
     $display("BENCH workload: a load tag came back %0d cycles after its data at the closest", u_fabric.reuse_closest);
   endtask
 
@@ -1083,7 +1102,7 @@ module cta_cluster_tb;
   task automatic test_hot_line();
     test_same_chunk();
     $display("FIGURE same_chunk_stalls %0d", same_chunk_stalls);
-    if (test_name == "same_chunk")
+    if (current_test == "same_chunk")
       return;
 
     watchdog = u_fabric.cycle + 30000;
@@ -1697,6 +1716,348 @@ module cta_cluster_tb;
   endtask
 
   // ==========================================================================
+  // Test: acknowledge and load order
+  // Every tile on one hot line. The mesh stops then hold every request and
+  // credit, so the cluster is quiet, except those of one load tile, which is
+  // given one request credit at a time. Where its next request is a load that
+  // overlaps a held store of another tile, that store is acknowledged in the
+  // cycle of the load at the pins, one cycle before it or two cycles before
+  // it, and the load returns the bytes from before the store. The commit is
+  // ordered ahead of the load's issue in the last two cases only (spec
+  // Sections 4.1 and 6.1), so only those are counted as errors, and the first
+  // one shows the commit's version as its issue version.
+  // Covers: an acknowledge and a load request one cycle apart at the pins.
+  // ==========================================================================
+
+  localparam int ORDER_CREDITS = 64;
+
+  int order_delay;
+  int order_thread [WINDOW];
+
+  // thread that takes a request credit given in the fabric's next cycle
+  function automatic int order_taker();
+    int thread;
+    thread = order_thread[int'((u_fabric.cycle + 1) % WINDOW)];
+    return (thread < 0) ? 0 : thread;
+  endfunction
+
+  // Quiet: no response placed, none delivered in the last QUIET_CYCLES, no
+  // request in the last 16 cycles and, where drained is set, none waiting.
+  task automatic wait_cluster_quiet(input bit drained);
+    longint start;
+    bit     busy;
+    start = u_fabric.cycle;
+    do begin
+      wait_cycles(1);
+      busy = 0;
+      for (int t = 0; t < TILES; t++)
+        busy |= u_fabric.scheduled[t] != 0 || u_fabric.cycle < u_fabric.last_delivery[t] + QUIET_CYCLES
+                || u_fabric.cycle < u_fabric.last_arrival[t] + 16 || (drained && u_fabric.waiting[t].size() != 0);
+    end while (busy && u_fabric.cycle < start + 4000);
+    if (busy)
+      fail("cluster not quiet after 4000 cycles");
+  endtask
+
+  // The load tile's requests are answered as they come, with no credit given
+  // back, until it holds no credit and has nothing waiting.
+  task automatic drain_directed(input int tile);
+    longint start;
+    start = u_fabric.cycle;
+    while ((u_fabric.waiting[tile].size() != 0 || u_fabric.credits_tile[tile] != 0
+            || u_fabric.cycle < u_fabric.last_arrival[tile] + 16) && u_fabric.cycle < start + 3000) begin
+      if (u_fabric.waiting[tile].size() != 0 && u_fabric.rsp_free[tile] > 0)
+        void'(u_fabric.perform_tagged(tile, u_fabric.waiting[tile][0].tag, -1, -1));
+      wait_cycles(1);
+    end
+    if (u_fabric.waiting[tile].size() != 0 || u_fabric.credits_tile[tile] != 0)
+      fail($sformatf("tile %0d still holds %0d request credits and %0d requests", tile, u_fabric.credits_tile[tile],
+                     u_fabric.waiting[tile].size()));
+  endtask
+
+  task automatic test_ack_load_order();
+    int          gaps [3];
+    int          tile;
+    int          line;
+    int          home;
+    int          trial;
+    int          credits;
+    int          thread;
+    int          chunk;
+    int          store_tile;
+    int          store_tag;
+    int          index;
+    int          tag;
+    int          gap;
+    int          byte_index;
+    bit          load;
+    bit          found;
+    bit          usable;
+    longint      grant;
+    longint      ack;
+    longint      arrival;
+    longint      start;
+    logic [15:0] mask;
+    logic [15:0] store_mask;
+    logic [15:0] stale;
+    logic [31:0] opening [16];
+    logic [31:0] closing [16];
+    logic [31:0] counted;
+    logic [31:0] err0;
+    logic [31:0] err1;
+
+    fabric_fast();
+    u_fabric.long_exact = 0;
+    watchdog = u_fabric.cycle + 20000;
+    set_irq_enable(1);
+    run_base = random_base();
+    line     = u_fabric.random(256);
+    home     = line % TILES;
+    tile     = u_fabric.random(TILES);
+    same_hot(11'(line));
+    program_run(2);
+    wait_image(3000);
+    wait_cycles(300);
+
+    // every mesh stop holds its requests, the load tile's drained first
+    u_fabric.directed_tile = tile;
+    u_fabric.credit_grant  = 0;
+    u_fabric.others_held   = 1;
+    drain_directed(tile);
+    wait_cluster_quiet(0);
+
+    // Load one, zero and two cycles after the acknowledge. Any other request
+    // that a credit brings is answered as usual.
+    gaps        = '{1, 0, 2};
+    order_delay = -1;
+    for (int w = 0; w < WINDOW; w++)
+      order_thread[w] = -1;
+    trial   = 0;
+    credits = 0;
+    while (trial < 3 && credits < ORDER_CREDITS) begin
+      credits++;
+      gap    = gaps[trial];
+      thread = order_taker();
+      found  = order_delay > 0 && u_fabric.next_request(tile, thread, load, chunk, mask) && load
+               && u_fabric.find_held_store(tile, line, chunk, mask, store_tile, store_tag, store_mask);
+      if (found) begin
+        read_home(home, opening);
+        while (order_taker() != thread)
+          wait_cycles(1);
+      end
+      if (u_fabric.credit_due[tile].size() == 0 || u_fabric.credit_due[tile][0] > u_fabric.cycle + 1) begin
+        fail($sformatf("no request credit of tile %0d to give", tile));
+        break;
+      end
+
+      // acknowledge and credit placed in one step
+      grant = u_fabric.cycle + 1;
+      ack   = grant + longint'(order_delay - gap);
+      if (found)
+        found = u_fabric.perform_tagged(store_tile, store_tag, ack, -1);
+      u_fabric.credit_grant = 1;
+      start = u_fabric.cycle;
+      do
+        wait_cycles(1);
+      while (u_fabric.last_arrival[tile] < grant && u_fabric.cycle < start + 24);
+      index = u_fabric.waiting[tile].size() - 1;
+      if (u_fabric.grant_cycle != grant || index < 0 || u_fabric.waiting[tile][index].arrival < grant) begin
+        fail($sformatf("credit to tile %0d at cycle %0d brought no request", tile, grant));
+        break;
+      end
+      tag                              = u_fabric.waiting[tile][index].tag;
+      arrival                          = u_fabric.waiting[tile][index].arrival;
+      order_thread[int'(grant % WINDOW)] = u_fabric.waiting[tile][index].thread;
+      if (order_delay < 0)
+        order_delay = int'(arrival - grant);
+
+      // the request as predicted, at the predicted cycle
+      stale  = u_fabric.changed_bytes(line, chunk, store_mask & u_fabric.waiting[tile][index].mask);
+      usable = found && u_fabric.waiting[tile][index].load && u_fabric.waiting[tile][index].chunk == chunk
+               && arrival == ack + gap && stale != '0;
+      while (u_fabric.rsp_free[tile] == 0)
+        wait_cycles(1);
+      if (usable)
+        usable = u_fabric.perform_stale(tile, tag, stale, gap != 0);
+      else if (!u_fabric.perform_tagged(tile, tag, -1, -1))
+        fail($sformatf("request of tile %0d tag %0d could not be answered", tile, tag));
+      wait_cluster_quiet(0);
+      if (!usable)
+        continue;
+
+      // The home's count of this one check, with ERRORS read first because
+      // the status pin check of the fabric fails every cycle from 120 cycles
+      // after a missed error.
+      reg_read(tile_address(home, REG_ERRORS), counted);
+      $display("BENCH ack_load_order: acknowledge of tile %0d at cycle %0d, load of tile %0d at cycle %0d, stale bytes %04h, home %0d ERRORS +%0d",
+               store_tile, ack, tile, arrival, stale, home, counted - opening[REG_ERRORS]);
+      if (counted - opening[REG_ERRORS] != 32'(gap != 0))
+        fail($sformatf("acknowledge in cycle a, load in cycle a + %0d with the bytes from before the store: home %0d ERRORS +%0d, expected +%0d",
+                       gap, home, counted - opening[REG_ERRORS], gap != 0));
+      read_home(home, closing);
+      if (closing[REG_CHECKS] - opening[REG_CHECKS] != 1 || closing[REG_COMMITS] - opening[REG_COMMITS] != 1
+          || closing[REG_UNVERIF] != opening[REG_UNVERIF])
+        fail($sformatf("acknowledge in cycle a, load in cycle a + %0d: home %0d CHECKS +%0d COMMITS +%0d UNVERIF +%0d, expected +1 +1 +0",
+                       gap, home, closing[REG_CHECKS] - opening[REG_CHECKS], closing[REG_COMMITS] - opening[REG_COMMITS],
+                       closing[REG_UNVERIF] - opening[REG_UNVERIF]));
+
+      // The first error of the home must show the commit's version as the
+      // load's issue version.
+      err0 = closing[REG_ERR0];
+      err1 = closing[REG_ERR1];
+      byte_index = int'(err0[11:8]);
+      if (gap == 1 && closing[REG_ERRORS] != opening[REG_ERRORS]) begin
+        if ({err0[31], err0[26:12]} != {1'b1, u_fabric.first_fixed[home][26:12]}
+            || err0[7:0] != u_fabric.first_loaded[home][byte_index] || err1[31:24] != u_fabric.first_last[home][byte_index]
+            || err1[15:8] != u_fabric.first_prev[home][byte_index])
+          fail($sformatf("home %0d ERR0 %08h ERR1 %08h, expected %08h with last value %02h and previous value %02h", home,
+                         err0, err1, u_fabric.first_fixed[home], u_fabric.first_last[home][byte_index],
+                         u_fabric.first_prev[home][byte_index]));
+        if (err1[7:0] != err1[23:16])
+          fail($sformatf("home %0d ERR1 %08h: issue version %02h, expected the commit's version %02h", home, err1,
+                         err1[7:0], err1[23:16]));
+      end
+      trial++;
+    end
+    if (trial < 3)
+      fail($sformatf("%0d of 3 loads of tile %0d placed after %0d credits", trial, tile, credits));
+
+    // Everything held is answered with no credit given back, so that every
+    // tile idles within its run and the counters can be read.
+    u_fabric.others_held       = 0;
+    u_fabric.directed_tile     = -1;
+    u_fabric.credit_hold_until = 64'h7fff_ffff_ffff;
+    wait_cluster_quiet(1);
+    check_counters(0);
+    stop_and_idle();
+    u_fabric.credit_hold_until = 0;
+    $display("BENCH ack_load_order: %0d credits to tile %0d, request %0d cycles after its credit", credits, tile,
+             order_delay);
+  endtask
+
+  // ==========================================================================
+  // Test: single start
+  // A run of every tile, a broadcast STOP, a new BASE and a START to tile 3
+  // alone. done falls at the STOP (interface specification Section 5.3), so
+  // tile 3 stores its image over the new hot set and then waits, while the
+  // other homes still hold the rows of the old one. A broadcast START then
+  // starts the other tiles and is ignored by tile 3, which goes on once every
+  // image is stored. A STOP to one tile in the random phase leaves the others
+  // running (Section 5.4).
+  // Covers: the image barrier after a STOP; START and STOP to one tile.
+  // ==========================================================================
+
+  localparam int SINGLE_TILE  = 3;
+  localparam int STOPPED_TILE = 5;
+  localparam int SINGLE_WAIT  = 600;
+
+  // a bit for each tile whose CTRL reads value under mask
+  task automatic ctrl_tiles(input logic [31:0] mask, input logic [31:0] value, output logic [7:0] tiles);
+    logic [31:0] data;
+    for (int t = 0; t < TILES; t++) begin
+      reg_read(tile_address(t, REG_CTRL), data);
+      tiles[t] = (data & mask) == (value & mask);
+    end
+  endtask
+
+  task automatic test_single_start();
+    logic [7:0] tiles;
+    int         requests [TILES];
+    int         sent;
+    longint     start;
+
+    fabric_fast();
+    watchdog = u_fabric.cycle + 20000;
+    set_irq_enable(1);
+
+    // a run of every tile
+    run_base = random_base();
+    pattern  = 0;
+    same_hot(11'h0);
+    reg_write(broadcast_address(REG_SEED), run_seed);
+    reg_write(broadcast_address(REG_BASE), {6'h0, run_base});
+    reg_write(broadcast_address(REG_HOT), 32'h0);
+    u_fabric.clear_counts();
+    reg_write(broadcast_address(REG_CTRL), CTRL_CLEAR | (32'(pattern) << 4));
+    u_fabric.seed    = run_seed;
+    u_fabric.base    = run_base;
+    u_fabric.pattern = pattern;
+    for (int t = 0; t < TILES; t++)
+      u_fabric.hot[t] = run_hot[t];
+    u_fabric.begin_run();
+    reg_write(broadcast_address(REG_CTRL), CTRL_START | (32'(pattern) << 4));
+    wait_image(3000);
+    wait_cycles(800);
+    stop_run();
+
+    // done falls at the STOP
+    ctrl_tiles(32'h0000_0400, 32'h0000_0400, tiles);
+    if (tiles != '0)
+      fail($sformatf("done still set after STOP on tiles %02h", tiles));
+    expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0, "STATUS after STOP");
+    u_fabric.clear_done();
+
+    // another hot set, then START to one tile
+    run_base = run_base ^ 26'h155_5555;
+    reg_write(broadcast_address(REG_BASE), {6'h0, run_base});
+    u_fabric.move_region(run_base);
+    sent = u_fabric.expect_requests[SINGLE_TILE];
+    u_fabric.begin_tile_run(SINGLE_TILE);
+    reg_write(tile_address(SINGLE_TILE, REG_CTRL), CTRL_START | (32'(pattern) << 4));
+    start = u_fabric.cycle;
+    while (u_fabric.image_acks[SINGLE_TILE] < 128 && u_fabric.cycle < start + 3000)
+      wait_cycles(4);
+    if (u_fabric.image_acks[SINGLE_TILE] < 128)
+      fail($sformatf("tile %0d started alone: %0d image stores acknowledged", SINGLE_TILE,
+                     u_fabric.image_acks[SINGLE_TILE]));
+    wait_cycles(SINGLE_WAIT);
+
+    // the tile waits for the others, and no home has checked a load
+    sent = u_fabric.expect_requests[SINGLE_TILE] - sent;
+    $display("BENCH single start: tile %0d sent %0d requests in the %0d cycles after its START", SINGLE_TILE, sent,
+             u_fabric.cycle - start);
+    if (sent != 128)
+      fail($sformatf("tile %0d started alone sent %0d requests, expected its 128 image stores", SINGLE_TILE, sent));
+    expect_read(tile_address(SINGLE_TILE, REG_CTRL), 32'h0000_0700, 32'h0000_0500, "CTRL of the tile started alone");
+    ctrl_tiles(32'h0000_0500, 32'h0, tiles);
+    if (tiles != ~8'(1 << SINGLE_TILE))
+      fail($sformatf("tiles %02h neither running nor done while tile %0d waits", tiles, SINGLE_TILE));
+    expect_read(ADDR_STATUS, 32'h0000_ff0a, 32'h0, "STATUS while one tile waits");
+    if (status != '0)
+      fail($sformatf("status pins %02h while one tile waits", status));
+
+    // the others started by a broadcast START, which the waiting tile ignores
+    sent = u_fabric.expect_requests[SINGLE_TILE];
+    for (int t = 0; t < TILES; t++)
+      if (t != SINGLE_TILE)
+        u_fabric.begin_tile_run(t);
+    reg_write(broadcast_address(REG_CTRL), CTRL_START | (32'(pattern) << 4));
+    wait_image(3000);
+    wait_cycles(300);
+    if (u_fabric.expect_requests[SINGLE_TILE] - sent < 40)
+      fail($sformatf("tile %0d sent %0d random requests after every image was stored", SINGLE_TILE,
+                     u_fabric.expect_requests[SINGLE_TILE] - sent));
+
+    // a STOP to one tile in the random phase
+    for (int t = 0; t < TILES; t++)
+      requests[t] = u_fabric.expect_requests[t];
+    reg_write(tile_address(STOPPED_TILE, REG_CTRL), CTRL_STOP | (32'(pattern) << 4));
+    u_fabric.note_tile_stop(STOPPED_TILE);
+    wait_cycles(300);
+    for (int t = 0; t < TILES; t++)
+      if (t != STOPPED_TILE && u_fabric.expect_requests[t] - requests[t] < 40)
+        fail($sformatf("tile %0d sent %0d requests in 300 cycles after a STOP to tile %0d", t,
+                       u_fabric.expect_requests[t] - requests[t], STOPPED_TILE));
+    expect_read(tile_address(STOPPED_TILE, REG_CTRL), 32'h0000_0d00, 32'h0000_0800, "CTRL of a tile stopped alone");
+    ctrl_tiles(32'h0000_0500, 32'h0000_0500, tiles);
+    if (tiles != ~8'(1 << STOPPED_TILE))
+      fail($sformatf("tiles %02h running and done while tile %0d is stopped", tiles, STOPPED_TILE));
+
+    stop_run();
+    u_fabric.clear_done();
+    check_counters(STALLS_SMALL);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -1722,8 +2083,19 @@ module cta_cluster_tb;
     void'($value$plusargs("max_errors=%d", error_limit));
     void'($value$plusargs("forwarding=%d", forwarding));
 
+    // Several tests, separated by commas, run one after the other.
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
+
     // Runs alternate the phase of the AXI clock against the reset release.
-    case (test_name)
+    case (tests[0])
       "hot_line", "faults", "axi_reset", "registers": align = 1;
       default:                                        align = 0;
     endcase
@@ -1731,32 +2103,47 @@ module cta_cluster_tb;
 
     // Seeded once every unit has run its own initial block
     @(posedge control_strobe);
-    u_fabric.set_seed(seed * 7919 + longint'(test_name.len()));
+    u_fabric.set_seed(seed * 7919 + longint'(tests[0].len()));
     u_axi.seed_state = 64'h1234_5678_9abc_def1 ^ longint'(seed);
     run_seed = 32'(u_fabric.random(32'h7fff_ffff));
     $display("BENCH %s: seed %0d, AXI clock phase %0d, SEED %08h", test_name, seed, align, run_seed);
 
     // both resets at their minimum lengths straight from power-up
-    if (test_name == "both_resets")
+    if (tests[0] == "both_resets")
       power_up(16, 2);
     else
       power_up(20, 3);
     check_id();
 
-    case (test_name)
-      "workload":    test_workload();
-      "hot_line",
-      "same_chunk":  test_hot_line();
-      "hot_home":    test_hot_home();
-      "faults":      test_faults();
-      "core_reset":  test_core_reset();
-      "axi_reset":   test_axi_reset();
-      "both_resets": test_both_resets();
-      "registers":   test_registers();
-      "image_hold":  test_image_hold();
-      "line_sweep":  test_line_sweep();
-      default:       fail($sformatf("no test named %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      current_test = tests[i];
+
+      // a later test starts from both resets, as after power-up
+      if (i > 0) begin
+        wait_axi_edge();
+        rst_n               = 0;
+        s_axi_aresetn       = 0;
+        u_fabric.irq_enable = 0;
+        power_up(20, 3);
+      end
+
+      case (current_test)
+        "workload":       test_workload();
+        "hot_line",
+        "same_chunk":     test_hot_line();
+        "hot_home":       test_hot_home();
+        "faults":         test_faults();
+        "core_reset":     test_core_reset();
+        "axi_reset":      test_axi_reset();
+        "both_resets":    test_both_resets();
+        "registers":      test_registers();
+        "image_hold":     test_image_hold();
+        "line_sweep":     test_line_sweep();
+        "ack_load_order": test_ack_load_order();
+        "single_start":   test_single_start();
+        default:          fail($sformatf("no test named %s", current_test));
+      endcase
+    end
     conclude();
   end
 

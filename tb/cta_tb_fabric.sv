@@ -101,6 +101,9 @@ module cta_tb_fabric
   int          credit_grant;
   longint      forced_time;
   int          forced_byte;
+  logic [15:0] forced_stale;
+  bit          stale_counted;
+  bit          others_held;
 
   // ==========================================================================
   // Bench state
@@ -117,6 +120,7 @@ module cta_tb_fabric
   // run phase
   bit          run_started;
   longint      stop_at;
+  longint      tile_stop_at [TILES];
   longint      image_done_cycle;
   int          image_acks [TILES];
   int          tiles_done;
@@ -241,6 +245,7 @@ module cta_tb_fabric
   int          last_ack_line [TILES];
   longint      last_arrival [TILES];
   longint      last_delivery [TILES];
+  longint      grant_cycle;
   int          armed_line [TILES];
   int          armed_tile_count;
 
@@ -279,6 +284,7 @@ module cta_tb_fabric
 
   // first error expected at each home
   bit          first_set [TILES];
+  longint      first_arrival [TILES];
   logic [31:0] first_fixed [TILES];
   logic [15:0] first_bytes [TILES];
   logic [7:0]  first_loaded [TILES][16];
@@ -394,6 +400,9 @@ module cta_tb_fabric
     credit_grant      = 0;
     forced_time       = -1;
     forced_byte       = -1;
+    forced_stale      = '0;
+    stale_counted     = 0;
+    others_held       = 0;
     fault_gap         = 40;
     for (int t = 0; t < TILES; t++) begin
       hot[t] = '0;
@@ -457,6 +466,7 @@ module cta_tb_fabric
       last_ack_line[t]    = -1;
       last_arrival[t]     = -1000;
       last_delivery[t]    = -1000;
+      tile_stop_at[t]     = -1;
       armed_line[t]       = -1;
       for (int k = 0; k < 4; k++) begin
         store_count[t][k]  = 0;
@@ -530,6 +540,7 @@ module cta_tb_fabric
     irq_mismatch     = 0;
     lfsr_reported    = 0;
     reuse_closest    = 1000;
+    grant_cycle      = -1;
     armed_tile_count = 0;
     fault_armed_at   = 0;
     req_credit       = '0;
@@ -555,29 +566,53 @@ module cta_tb_fabric
 
   // START: threads restart their sequences and LFSRs, and the image pass begins
   function automatic void begin_run();
-    logic [31:0] start;
-    run_started      = 1;
-    stop_at          = -1;
     image_done_cycle = -1;
     tiles_done       = 0;
-    for (int t = 0; t < TILES; t++) begin
-      image_acks[t]  = 0;
-      image_total[t] = 0;
-      for (int k = 0; k < 4; k++) begin
-        store_count[t][k] = 0;
-        image_count[t][k] = 0;
-        start = seed ^ {3'(t), 2'(k), 27'h0};
-        if (start == 0)
-          start = 32'h1;
-        for (int d = 0; d < 2; d++)
-          for (int i = 0; i < 2; i++)
-            lfsr[t][k][d][i] = start;
-      end
+    for (int t = 0; t < TILES; t++)
+      begin_tile_run(t);
+  endfunction
+
+  // START written to one tile
+  function automatic void begin_tile_run(input int tile);
+    logic [31:0] start;
+    run_started        = 1;
+    stop_at            = -1;
+    tile_stop_at[tile] = -1;
+    image_acks[tile]   = 0;
+    image_total[tile]  = 0;
+    for (int k = 0; k < 4; k++) begin
+      store_count[tile][k] = 0;
+      image_count[tile][k] = 0;
+      start = seed ^ {3'(tile), 2'(k), 27'h0};
+      if (start == 0)
+        start = 32'h1;
+      for (int d = 0; d < 2; d++)
+        for (int i = 0; i < 2; i++)
+          lfsr[tile][k][d][i] = start;
     end
   endfunction
 
   function automatic void note_stop();
     stop_at = cycle;
+  endfunction
+
+  function automatic void note_tile_stop(input int tile);
+    tile_stop_at[tile] = cycle;
+  endfunction
+
+  // done falls at STOP, so random traffic waits for a new image pass of every tile
+  function automatic void clear_done();
+    tiles_done       = 0;
+    image_done_cycle = -1;
+  endfunction
+
+  // Another hot set. The memory then holds bytes that no store of the
+  // cluster wrote, and the homes keep their rows of the old one.
+  function automatic void move_region(input logic [25:0] new_base);
+    base = new_base;
+    for (int l = 0; l < LINES; l++)
+      for (int b = 0; b < 64; b++)
+        memory[l][b] = 8'(l * 11 + b * 5 + int'(new_base[7:0])) ^ 8'ha5;
   endfunction
 
   function automatic bit quiet();
@@ -757,6 +792,7 @@ module cta_tb_fabric
     int               n;
     int               expected_line;
     bit               usable;
+    longint           stopped;
     string            where;
 
     flit       = req_data[tile];
@@ -860,10 +896,13 @@ module cta_tb_fabric
       request.ready = entry_hold[tile][key];
 
     // run phase
+    stopped = stop_at;
+    if (tile_stop_at[tile] >= 0 && (stopped < 0 || tile_stop_at[tile] < stopped))
+      stopped = tile_stop_at[tile];
     if (!run_started)
       fail($sformatf("%s: request with no run started", where));
-    else if (stop_at >= 0 && cycle > stop_at + 24)
-      fail($sformatf("%s: request %0d cycles after STOP", where, cycle - stop_at));
+    else if (stopped >= 0 && cycle > stopped + 24)
+      fail($sformatf("%s: request %0d cycles after STOP", where, cycle - stopped));
     else if (image_count[tile][thread] < image_quota(thread)) begin
       n             = thread + image_count[tile][thread] * threads;
       expected_line = tile + 8 * (n >> 2);
@@ -1118,12 +1157,14 @@ module cta_tb_fabric
     k     = byte_index;
     index = 16 * request.chunk + k;
     if (!first_set[home]) begin
-      first_set[home]   = 1;
-      first_bytes[home] = '0;
-      first_fixed[home] = {1'b1, 4'h0, 3'(tile), 2'(request.thread), 3'(request.entry), 5'(request.line >> 3),
-                           2'(request.chunk), 12'h0};
+      first_set[home]     = 1;
+      first_arrival[home] = request.arrival;
+      first_bytes[home]   = '0;
+      first_fixed[home]   = {1'b1, 4'h0, 3'(tile), 2'(request.thread), 3'(request.entry), 5'(request.line >> 3),
+                             2'(request.chunk), 12'h0};
     end else if (first_fixed[home][26:12] != {3'(tile), 2'(request.thread), 3'(request.entry),
-                                                5'(request.line >> 3), 2'(request.chunk)})
+                                                5'(request.line >> 3), 2'(request.chunk)}
+                 || first_arrival[home] != request.arrival)
       return;
     first_bytes[home][k]         = 1;
     first_loaded[home][k]        = loaded;
@@ -1329,6 +1370,20 @@ module cta_tb_fabric
       end
     end
 
+    // bytes as they were before their last store, as the test asks
+    if (forced_stale != '0 && !victim)
+      for (int k = 0; k < 16; k++) begin
+        index = 16 * request.chunk + k;
+        if (request.mask[k] && forced_stale[k] && view_prev[request.line][index] != view_last[request.line][index]) begin
+          value            = view_prev[request.line][index];
+          data[8 * k +: 8] = value;
+          if (stale_counted) begin
+            victim = 1;
+            expect_first(home, tile, request, k, value, 1);
+          end
+        end
+      end
+
     s = place(tile, data_time, KIND_DATA, key, response(RSP_DATA, request.tag, status_budget > 0 && chance(status_percent), data));
     if (slot_status[tile][s])
       status_budget--;
@@ -1348,7 +1403,7 @@ module cta_tb_fabric
     if (victim) begin
       expect_errors[home]++;
       faults_done++;
-      if (!value_faults && forced_byte < 0)
+      if (!value_faults && forced_byte < 0 && forced_stale == '0)
         $display("BENCH fault %0d: load of tile %0d tag %0d, line %0d chunk %0d, answered at cycle %0d", fault_kind,
                  tile, request.tag, request.line, request.chunk, data_time);
     end
@@ -1358,7 +1413,7 @@ module cta_tb_fabric
   function automatic void perform(input int tile);
     request_t request;
     bit       done;
-    if ((hold_tile == tile && cycle < hold_until) || cycle < hold_all_until)
+    if ((hold_tile == tile && cycle < hold_until) || cycle < hold_all_until || (others_held && tile != directed_tile))
       return;
     for (int i = 0; i < waiting[tile].size(); i++) begin
       request = waiting[tile][i];
@@ -1494,6 +1549,73 @@ module cta_tb_fabric
       waiting[tile].delete(i);
     end
     return done;
+  endfunction
+
+  // Answers a waiting load of the tile with the bytes given, where their last
+  // store changed them, as they were before that store. The home must count
+  // the check as an error when counted is set.
+  function automatic bit perform_stale(input int tile, input int tag, input logic [15:0] bytes, input bit counted);
+    bit done;
+    forced_stale  = bytes;
+    stale_counted = counted;
+    done          = perform_tagged(tile, tag, -1, -1);
+    forced_stale  = '0;
+    stale_counted = 0;
+    return done;
+  endfunction
+
+  // bytes of the mask whose last store changed them, as the homes see it
+  function automatic logic [15:0] changed_bytes(input int line, input int chunk, input logic [15:0] mask);
+    logic [15:0] changed;
+    for (int k = 0; k < 16; k++)
+      changed[k] = mask[k] && view_prev[line][16 * chunk + k] != view_last[line][16 * chunk + k];
+    return changed;
+  endfunction
+
+  // The next random request of a thread, from the first reading of its LFSR
+  // that matches every request so far
+  function automatic bit next_request(input int tile, input int thread, output bit load, output int chunk,
+                                      output logic [15:0] mask);
+    logic [31:0] value;
+    int          a;
+    int          b;
+    for (int d = 0; d < 2; d++)
+      for (int i = 0; i < 2; i++)
+        for (int w = 0; w < 2; w++)
+          if (lfsr_candidate[d][i][w]) begin
+            value = (w == 0) ? lfsr[tile][thread][d][i] : lfsr_step(lfsr[tile][thread][d][i], d);
+            a     = int'(value[13:10]);
+            b     = int'(value[17:14]);
+            if (a > b) begin
+              a = int'(value[17:14]);
+              b = int'(value[13:10]);
+            end
+            load  = value[18];
+            chunk = int'(value[9:8]);
+            mask  = 16'((32'h1 << (b + 1)) - (32'h1 << a));
+            return 1;
+          end
+    return 0;
+  endfunction
+
+  // A waiting store of another tile to the chunk that changes a byte of the mask
+  function automatic bit find_held_store(input int tile, input int line, input int chunk, input logic [15:0] mask,
+                                         output int store_tile, output int store_tag, output logic [15:0] store_mask);
+    request_t store;
+    for (int t = 0; t < TILES; t++)
+      foreach (waiting[t][i]) begin
+        store = waiting[t][i];
+        if (t == tile || store.load || store.image || store.line != line || store.chunk != chunk)
+          continue;
+        for (int k = 0; k < 16; k++)
+          if (store.mask[k] && mask[k] && memory[line][16 * chunk + k] != store.code) begin
+            store_tile = t;
+            store_tag  = store.tag;
+            store_mask = store.mask;
+            return 1;
+          end
+      end
+    return 0;
   endfunction
 
   // ==========================================================================
@@ -1862,12 +1984,14 @@ module cta_tb_fabric
             credit_out[t] = 1;
             credits_tile[t]++;
           end else if (credit_due[t].size() > 0 && credit_due[t][0] <= cycle && cycle >= credit_hold_until
-                       && (t != directed_tile || credit_grant > 0)) begin
+                       && (t != directed_tile || credit_grant > 0) && !(others_held && t != directed_tile)) begin
             void'(credit_due[t].pop_front());
             credit_out[t] = 1;
             credits_tile[t]++;
-            if (t == directed_tile)
+            if (t == directed_tile) begin
               credit_grant--;
+              grant_cycle = cycle;
+            end
           end
         end
       end
