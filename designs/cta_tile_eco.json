@@ -54,9 +54,9 @@
       "+test=axi_reset",
       "+test=both_resets",
       "+test=registers",
-      "+test=image_hold",
+      "+test=image_hold,single_start",
       "+test=line_sweep +seed=2 +align=1",
-      "+test=hot_line +seed=3 +align=0 +forwarding=1",
+      "+test=hot_line,ack_load_order +seed=3 +align=0 +forwarding=1",
       "+test=faults +seed=4 +align=0"
     ]
   },

@@ -427,7 +427,8 @@ Bits outside the fields read as zero and ignore writes.
 
 ``done`` (``CTRL`` [10]) rises when every image store of the tile's run has
 been acknowledged. It falls at a core reset, at a START that starts a run and
-at every ``CTRL`` write with STOP to the tile, broadcast or its own.
+at every ``CTRL`` write with STOP to the tile, broadcast or its own. A tile
+stopped before its image pass ends does not raise ``done`` in that run.
 
 5.4 Run control
 ---------------
