@@ -15,84 +15,88 @@ at the SS corner (0.63 V, 100 C) with 5% derates, 33 ps setup uncertainty,
 ideal clocks and placement parasitics; hold is at FF. Overflow is the global
 placer's final overflow. The commit is the one whose files the run used.
 
-======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
-run     level    stage    WNS (ps) TNS (ps)   hold (ps) overflow DRC    cells  area (um2) commit
-======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
-tile-p1 cta_tile legalize --       --         --        --       --     --     --         before 90f78a9
-tile-p2 cta_tile place    +10.2    0          --        --       --     40,005 6,301      before 90f78a9
-tile-p3 cta_tile place    +27.5    0          -3.1      0.195    --     40,134 6,328      90f78a9
-tile-p4 cta_tile place    +27.5    0          -3.1      0.195    --     40,134 6,328      14a981c
-tile-p5 cta_tile place    +25.9    0          -1.5      0.193    --     40,484 6,388      8325372
-cl-p1   cluster  place    -585.4   -2,979,405 -65.5     --       --     52,899 8,242      before a463b2f
-cl-p2   cluster  place    -51.6    -760       -50.8     0.194    --     55,749 8,530      before a463b2f
-cl-p3   cluster  place    -139.0   -1,665     -50.8     --       --     55,868 8,573      a463b2f
-cl-p7   cluster  place    +21.3    0          -50.8     --       --     55,309 8,417      bc52c31
-tile-c1 cta_tile cts      -83.8    --         --        --       --     --     --         before 6faaa2b
-tile-c2 cta_tile cts      +6.8     --         --        --       --     --     --         before 6faaa2b
-tile-c3 cta_tile cts      +13.9    0          -1.5      --       --     46,331 7,180      before 6faaa2b
-tile-r3 cta_tile route    +6.4     0          +0.7      0        2      46,494 7,192      before 6faaa2b
-tile-r4 cta_tile GDS      +9.3     0          -6.2      0        0      47,123 7,256      6faaa2b
-tile-r5 cta_tile ECO      +8.1     0          +1.0      0        0      47,208 7,261      a2388c8
-tile-r6 cta_tile ECO      +9.1     0          +7.0      0        0      47,275 7,267      c1bcc07
-tile-r7 cta_tile ECO      +9.1     0          +7.0      0        0      47,275 7,267      a3cdf13
-tile-r8 cta_tile ECO      --       --         --        0        --     --     --         546fff5
-tile-r9 cta_tile ECO      +10.6    0          +5.1      0        0      --     7,267      170a83a
-eco-t2  cta_tile ECO      -616.0   --         +4.9      0        0      --     --         406360f
-eco-t3  cta_tile ECO      -35.8    --         +6.3      0        0      --     --         before fcb2701
-eco-t4  cta_tile ECO      -4.1     --         +6.6      0        0      48,463 --         fcb2701
-eco-t5  cta_tile ECO      -2.3     --         +4.0      0        1,619  --     7,410      170a83a
-eco-t6  cta_tile ECO      -2.1     --         +3.8      0        0      --     7,410      3188ca4
-cl-r3   cluster  cts      -284.7   -57,437    -367.0    45,923   --     52,474 8,524      before cc580c9
-cl-r4   cluster  cts      -326.7   -40,817    -375.2    46,877   --     52,405 8,511      cc580c9
-cl-r7   cluster  cts      -101.3   -120.8     +6.0      548      --     58,807 --         1b181ad
-cl-r8   cluster  cts      -90.1    -148.0     +5.2      344      --     59,033 8,936      3246d26
-cl-r8   cluster  route    --       --         --        344      1,518  59,033 8,936      3246d26
-cl-r8   cluster  signoff  -733.1   -1,853,000 -221.6    344      1,489  59,033 8,936      3767c3c
-cl-r9a  cluster  place    --       --         --        --       --     --     --         before 23a897d
-cl-r9b  cluster  cts      -164.9   -106,183   -662.2    --       --     --     --         before 23a897d
-cl-r10  cluster  place    -2.5     -2.5       --        --       --     --     --         b4ed678
-cl-r10  cluster  cts      -401.5   -1,026     -93.2     --       --     57,878 8,854      b4ed678
-cl-r10  cluster  cts, 1c  -168.9   -174       +2.4      --       --     57,878 8,854      b4ed678
-cl-r11  cluster  cts      -273.6   -946       -70.5     --       --     58,003 8,864      f23e664
-cl-r11  cluster  cts, 1c  -28.3    -34        +2.4      --       --     58,003 8,864      f23e664
-cl-r11  cluster  grt      --       --         --        0        --     --     --         f23e664
-cl-r11d cluster  route    --       --         --        0        42,027 58,003 8,864      f23e664
-cl-r12  cluster  cts, 1c  -18.9    -580       +5.2      --       --     --     --         350a5f0
-cl-r13g cluster  grt, 1c  -426.2   -155,324   --        0        --     --     --         fbc3f05
-cl-r13  cluster  route    --       --         --        0        44,692 --     --         fbc3f05
-cl-r15  cluster  route    --       --         --        0        41,022 --     --         before 14bb7f8
-cl-r16  cluster  route    --       --         --        0        27,602 --     --         14bb7f8
-cl-r17  cluster  route    --       --         --        0        22,807 --     --         14bb7f8 (grid)
-cl-r18  cluster  route    -586.0   -1,126,602 -247.6    0        0      --     --         11ab782 (grid)
-cl-r19  cluster  cts, 1c  -23.7    -156       +4.3      --       --     --     --         11ab782
-cl-r19  cluster  grt      --       --         --        0        --     --     --         80121e1
-cl-r20  cluster  grt      --       --         --        0        --     --     --         94370d7
-drv-c1  cluster  probe    --       --         --        --       --     --     --         before 82ca914
-cl-r21  cluster  grt      --       --         --        --       --     --     --         before 82ca914
-cl-r22a cluster  grt      --       --         --        --       --     --     --         before 82ca914
-cl-r22b cluster  grt      --       --         --        --       --     --     --         before 82ca914
-cl-r22c cluster  grt      --       --         --        904      --     --     --         before 82ca914
-cl-r18h cluster  ECO      --       --         --        --       --     --     --         before 82ca914
-cl-r23  cluster  cts, 1c  -11.1    -97        +1.5      --       --     --     --         82ca914
-cl-r23  cluster  grt      --       --         --        --       --     --     --         82ca914
-cl-r24d cluster  grt      --       --         --        --       --     --     --         before e433455
-cl-r24e cluster  grt      --       --         --        0        --     --     --         before e433455
-cl-r24f cluster  grt      --       --         --        0        --     --     --         before e433455
-cl-r25  cluster  grt      --       --         --        0        --     --     --         e433455
-cl-r26  cluster  cts, 1c  -3.2     -10        +3.8      --       --     --     --         170a83a
-cl-r26  cluster  grt      --       --         --        0        --     --     --         170a83a
-cl-r26  cluster  route    --       --         --        0        0      --     --         170a83a
-cl-r26  cluster  so_cl7   -489.3   --         -164.6    --       0      59,308 9,680      3f5aae0
-grt-x0  cluster  grt      -501.6   -785,000   --        0        --     --     --         be5c27d
-grt-x1  cluster  grt      -73.3    -12,600    --        0        --     --     --         be5c27d
-grt-x2  cluster  grt      -73.3    -12,600    --        0        --     --     --         be5c27d
-cl-r27  cluster  cts, 1c  +3.4     0          +3.8      --       --     54,779 8,511      56fd984
-cl-r27  cluster  grt      --       --         --        0        --     --     --         56fd984
-cl-r27  cluster  route    --       --         --        0        60     --     --         56fd984
-drv-x1  cluster  ECO      --       --         --        263      --     --     --         before 203e9ef
-drv-x2  cluster  ECO      --       --         --        267      --     --     --         before 203e9ef
-cts-x1  cluster  cts, 1c  +3.4     0          +3.8      --       --     --     --         ddbc8d2
-======= ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
+======== ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
+run      level    stage    WNS (ps) TNS (ps)   hold (ps) overflow DRC    cells  area (um2) commit
+======== ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
+tile-p1  cta_tile legalize --       --         --        --       --     --     --         before 90f78a9
+tile-p2  cta_tile place    +10.2    0          --        --       --     40,005 6,301      before 90f78a9
+tile-p3  cta_tile place    +27.5    0          -3.1      0.195    --     40,134 6,328      90f78a9
+tile-p4  cta_tile place    +27.5    0          -3.1      0.195    --     40,134 6,328      14a981c
+tile-p5  cta_tile place    +25.9    0          -1.5      0.193    --     40,484 6,388      8325372
+cl-p1    cluster  place    -585.4   -2,979,405 -65.5     --       --     52,899 8,242      before a463b2f
+cl-p2    cluster  place    -51.6    -760       -50.8     0.194    --     55,749 8,530      before a463b2f
+cl-p3    cluster  place    -139.0   -1,665     -50.8     --       --     55,868 8,573      a463b2f
+cl-p7    cluster  place    +21.3    0          -50.8     --       --     55,309 8,417      bc52c31
+tile-c1  cta_tile cts      -83.8    --         --        --       --     --     --         before 6faaa2b
+tile-c2  cta_tile cts      +6.8     --         --        --       --     --     --         before 6faaa2b
+tile-c3  cta_tile cts      +13.9    0          -1.5      --       --     46,331 7,180      before 6faaa2b
+tile-r3  cta_tile route    +6.4     0          +0.7      0        2      46,494 7,192      before 6faaa2b
+tile-r4  cta_tile GDS      +9.3     0          -6.2      0        0      47,123 7,256      6faaa2b
+tile-r5  cta_tile ECO      +8.1     0          +1.0      0        0      47,208 7,261      a2388c8
+tile-r6  cta_tile ECO      +9.1     0          +7.0      0        0      47,275 7,267      c1bcc07
+tile-r7  cta_tile ECO      +9.1     0          +7.0      0        0      47,275 7,267      a3cdf13
+tile-r8  cta_tile ECO      --       --         --        0        --     --     --         546fff5
+tile-r9  cta_tile ECO      +10.6    0          +5.1      0        0      --     7,267      170a83a
+tile-r10 cta_tile ECO      +6.0     --         -70.5     0        --     --     --         53460fb
+tile-r11 cta_tile ECO      +8.1     0          +2.0      0        0      --     7,284      08f7a66
+eco-t2   cta_tile ECO      -616.0   --         +4.9      0        0      --     --         406360f
+eco-t3   cta_tile ECO      -35.8    --         +6.3      0        0      --     --         before fcb2701
+eco-t4   cta_tile ECO      -4.1     --         +6.6      0        0      48,463 --         fcb2701
+eco-t5   cta_tile ECO      -2.3     --         +4.0      0        1,619  --     7,410      170a83a
+eco-t6   cta_tile ECO      -2.1     --         +3.8      0        0      --     7,410      3188ca4
+eco-t7   cta_tile ECO      -6.5     --         +0.3      0        0      --     --         08f7a66
+cl-r3    cluster  cts      -284.7   -57,437    -367.0    45,923   --     52,474 8,524      before cc580c9
+cl-r4    cluster  cts      -326.7   -40,817    -375.2    46,877   --     52,405 8,511      cc580c9
+cl-r7    cluster  cts      -101.3   -120.8     +6.0      548      --     58,807 --         1b181ad
+cl-r8    cluster  cts      -90.1    -148.0     +5.2      344      --     59,033 8,936      3246d26
+cl-r8    cluster  route    --       --         --        344      1,518  59,033 8,936      3246d26
+cl-r8    cluster  signoff  -733.1   -1,853,000 -221.6    344      1,489  59,033 8,936      3767c3c
+cl-r9a   cluster  place    --       --         --        --       --     --     --         before 23a897d
+cl-r9b   cluster  cts      -164.9   -106,183   -662.2    --       --     --     --         before 23a897d
+cl-r10   cluster  place    -2.5     -2.5       --        --       --     --     --         b4ed678
+cl-r10   cluster  cts      -401.5   -1,026     -93.2     --       --     57,878 8,854      b4ed678
+cl-r10   cluster  cts, 1c  -168.9   -174       +2.4      --       --     57,878 8,854      b4ed678
+cl-r11   cluster  cts      -273.6   -946       -70.5     --       --     58,003 8,864      f23e664
+cl-r11   cluster  cts, 1c  -28.3    -34        +2.4      --       --     58,003 8,864      f23e664
+cl-r11   cluster  grt      --       --         --        0        --     --     --         f23e664
+cl-r11d  cluster  route    --       --         --        0        42,027 58,003 8,864      f23e664
+cl-r12   cluster  cts, 1c  -18.9    -580       +5.2      --       --     --     --         350a5f0
+cl-r13g  cluster  grt, 1c  -426.2   -155,324   --        0        --     --     --         fbc3f05
+cl-r13   cluster  route    --       --         --        0        44,692 --     --         fbc3f05
+cl-r15   cluster  route    --       --         --        0        41,022 --     --         before 14bb7f8
+cl-r16   cluster  route    --       --         --        0        27,602 --     --         14bb7f8
+cl-r17   cluster  route    --       --         --        0        22,807 --     --         14bb7f8 (grid)
+cl-r18   cluster  route    -586.0   -1,126,602 -247.6    0        0      --     --         11ab782 (grid)
+cl-r19   cluster  cts, 1c  -23.7    -156       +4.3      --       --     --     --         11ab782
+cl-r19   cluster  grt      --       --         --        0        --     --     --         80121e1
+cl-r20   cluster  grt      --       --         --        0        --     --     --         94370d7
+drv-c1   cluster  probe    --       --         --        --       --     --     --         before 82ca914
+cl-r21   cluster  grt      --       --         --        --       --     --     --         before 82ca914
+cl-r22a  cluster  grt      --       --         --        --       --     --     --         before 82ca914
+cl-r22b  cluster  grt      --       --         --        --       --     --     --         before 82ca914
+cl-r22c  cluster  grt      --       --         --        904      --     --     --         before 82ca914
+cl-r18h  cluster  ECO      --       --         --        --       --     --     --         before 82ca914
+cl-r23   cluster  cts, 1c  -11.1    -97        +1.5      --       --     --     --         82ca914
+cl-r23   cluster  grt      --       --         --        --       --     --     --         82ca914
+cl-r24d  cluster  grt      --       --         --        --       --     --     --         before e433455
+cl-r24e  cluster  grt      --       --         --        0        --     --     --         before e433455
+cl-r24f  cluster  grt      --       --         --        0        --     --     --         before e433455
+cl-r25   cluster  grt      --       --         --        0        --     --     --         e433455
+cl-r26   cluster  cts, 1c  -3.2     -10        +3.8      --       --     --     --         170a83a
+cl-r26   cluster  grt      --       --         --        0        --     --     --         170a83a
+cl-r26   cluster  route    --       --         --        0        0      --     --         170a83a
+cl-r26   cluster  so_cl7   -489.3   --         -164.6    --       0      59,308 9,680      3f5aae0
+grt-x0   cluster  grt      -501.6   -785,000   --        0        --     --     --         be5c27d
+grt-x1   cluster  grt      -73.3    -12,600    --        0        --     --     --         be5c27d
+grt-x2   cluster  grt      -73.3    -12,600    --        0        --     --     --         be5c27d
+cl-r27   cluster  cts, 1c  +3.4     0          +3.8      --       --     54,779 8,511      56fd984
+cl-r27   cluster  grt      --       --         --        0        --     --     --         56fd984
+cl-r28   cluster  grt      --       --         --        0        --     --     --         08f7a66
+cl-r27   cluster  route    --       --         --        0        60     --     --         56fd984
+drv-x1   cluster  ECO      --       --         --        263      --     --     --         before 203e9ef
+drv-x2   cluster  ECO      --       --         --        267      --     --     --         before 203e9ef
+cts-x1   cluster  cts, 1c  +3.4     0          +3.8      --       --     --     --         ddbc8d2
+======== ======== ======== ======== ========== ========= ======== ====== ====== ========== ==============
 
 From the clock tree on, overflow is the global router's, DRC is the
 detailed router's marker count, and hold is at FF. The tile-r4 row gives the
@@ -113,6 +117,15 @@ change with its route step in attempts, one route a session; router and
 sign-off (so_eco6) both count 0 (Section 10). Runs tile-r8 and tile-r9 rebuilt the tile on a second machine; tile-r8
 stopped in its hold ECO's detailed route, and tile-r9's figures are the
 flow's checks, one corner a session (``tile-route.rst`` Section 5).
+Runs tile-r10 and tile-r11 rebuilt the tile with the mended RTL. tile-r10,
+with a 912 ps mesh-stop budget and a -40 ps minimum, was stopped in its hold
+ECO, and its row gives that ECO's figures (setup after the trim at SS, hold
+of the plan at FF); tile-r11, with 872 ps and 0 ps, gives the flow's checks
+one corner a session (``tile-route.rst`` Section 6). Run eco-t7 is the
+forwarding change on tile-r11, with the stage's checks, which sign-off's
+setup figure matches (``tile-eco.rst`` Section 11). Run cl-r28 is the top
+level on tile-r11's views, whose global route ended without overflow
+(``cluster-closure.rst`` Section 26).
 Runs tile-c1 and tile-c2 stopped in repair (see ``tile-route.rst``). The
 cluster's cl-r3 and cl-r4 rows are after the clock tree without repair, with
 the overflow of an unfinished global route (see ``cluster-route.rst``). Runs cl-r7 and cl-r8

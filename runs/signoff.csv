@@ -14,22 +14,22 @@ cta_cluster,setup_slack_ns,-0.733051
 cta_cluster,synth_cells,44518
 cta_cluster,timed_endpoints,47254
 cta_cluster,wire_length_um,1.98785e+06
-cta_tile,bench_requests_per_kcycle,1992
+cta_tile,bench_requests_per_kcycle,1991
 cta_tile,bench_same_chunk_stalls,11
 cta_tile,bench_window_end_ns,5340
 cta_tile,bench_window_start_ns,892
-cta_tile,cell_area_um2,7267.23
+cta_tile,cell_area_um2,7283.91
 cta_tile,core_area_um2,22385.4
 cta_tile,die_area_um2,23041.8
 cta_tile,excepted_endpoints,0
 cta_tile,exceptions,1
-cta_tile,hold_slack_ns,0.005118
+cta_tile,hold_slack_ns,0.001993
 cta_tile,period_ns,1.111
-cta_tile,power_mw,27.4984
-cta_tile,setup_slack_ns,0.010566
-cta_tile,synth_cells,40309
-cta_tile,timed_endpoints,40930
-cta_tile,wire_length_um,339813
+cta_tile,power_mw,27.5211
+cta_tile,setup_slack_ns,0.008095
+cta_tile,synth_cells,40666
+cta_tile,timed_endpoints,41024
+cta_tile,wire_length_um,332467
 cta_tile_eco,bench_requests_per_kcycle,1992
 cta_tile_eco,bench_same_chunk_stalls,0
 cta_tile_eco,bench_window_end_ns,5340

@@ -360,3 +360,54 @@ and control 105 (``place_count[h] != '0`` stuck at 0 in the idle logic of
 ``cta_rec_source.sv``) and control 107 (``commit_event`` inverted in the
 row-age logic of ``cta_home.sv``), which no run of the testbench shows and
 which have no better test yet.
+
+11 eco-t7: the change on tile-r11
+=================================
+
+The forwarding change on tile-r11, the tile with the mended RTL and the
+872 ps mesh-stop budget (``make tile-eco tile-eco-views``, commit 08f7a66,
+4 threads). The patch added 1,231 cells, moved 865 input pins on 850
+cells and removed 707 dead cells. Three route attempts stopped on a pin
+without access (``u_home.row_age[1][426]``, ``u_home.buffer_data[0][840]``
+and ``u_home.buffer_data[0][212]``), each naming four nets for the next,
+and the fourth ended clean. The stage's checks, one corner a session:
+
+.. code-block:: text
+
+   frozen (slow): setup 16.6 ps, hold 11.4 ps
+   check_slow (slow): setup -6.5 ps, hold 12.0 ps
+   check_fast (fast): setup 105.3 ps, hold 0.3 ps
+
+Sign-off on eco-t7 (run so_eco7, 4 cores) was stopped after 20 minutes,
+when the machine had 5 GB of its memory left beside a CI run and the top
+level's route; it had reached two failures:
+
+.. code-block:: text
+
+   FAIL  frozen  5 of 7 items passed
+         fail placement: 562 changes: _42591_ (removed), _42855_ (removed), ...
+         fail listed: 573 frozen.except names that match no change
+   FAIL  slack   35 of 36 items passed
+         fail setup/func/SS: -0.006528 ns, u_home.buffer_floor[0][11]$_DFFE_PP_/QN
+         to u_home.u_count.result_byte_unverified[15]$_DFF_P_/D
+
+The frozen list in ``signoff/cta_tile_eco.toml`` names the cells that the
+change removed from tile-r9, and the rebuilt tile's cells have other
+names. The ECO stage prints only the count of the cells it removes, so the
+list cannot be copied again from the patch until the stage writes their
+names. The setup miss is one endpoint of the change's own compare logic,
+already SLVT up to its driver, and is the same in the stage's check.
+Both stand in ``signoff/pending``. The whole sign-off ran again on the same
+layout beside the tile's sign-off and the top level's detailed route (run so_eco8, 4
+cores, 55 minutes), with the bench of commit 08f7a66:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed
+         fail wire_length_um: 3.5574e+05, recorded as 3.6542e+05 (within 7.31e+03)
+   SIGNOFF FAIL cta_tile_eco (not signed off): 27 passed; failed: record; open: frozen, slack
+
+Every other group passed, bench, gatesim, mutants, coverage, drc and lvs
+among them, with 0 same-chunk stall cycles in the bench. The wire length
+is 2.6% below the row of so_eco5, which a run with ``--record`` renews once
+frozen and slack are closed; it stands in ``signoff/pending`` too.

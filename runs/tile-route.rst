@@ -301,7 +301,98 @@ utilization              60.5%
 wire                     339,813 um
 ======================== ==========================
 
-6 Not done
+6 tile-r10 and tile-r11: the mended RTL and the budgets derived again
+=====================================================================
+
+Both runs rebuilt the tile from synthesis with the mended record source
+and tile control (commit 08f7a66) and the mesh-stop budget derived again
+with the clock variation between the levels (specification, Sections 10.3
+and 12.2), ``make tile-views`` on 8 threads, outline and pins kept.
+
+Run tile-r10 had 912 ps on the mesh-stop pins and a minimum of -40 ps at
+every func port. Its final stage first stopped in the threshold-voltage
+ECO, because an output port is a hold endpoint with a negative minimum
+and the ECO looked endpoints up as pins only:
+
+.. code-block:: text
+
+   [WARNING STA-0363] pin 'ms_req_data[107]' not found.
+   [ERROR STA-0511] find_timing_paths command failed.
+
+Both hold ECOs now take a port where no pin has the name, and put a port's
+delay cell on the port's own net (commit 53460fb). Run again, the hold ECO
+planned 346 endpoints under its margin, and the 146 misses were all inputs
+of the response port register (``u_port.response[*]``, ``response_valid``
+and ``credit_in``). On ``ms_rsp_data[138]`` at FF the input arrives 40 ps
+before the early arrival of the reference register and the port register
+is clocked 33 ps after the mean, so hold missed by 70.5 ps, while the same
+path had 48.7 ps of setup at SS:
+
+.. code-block:: text
+
+   ECO hold before (fast): setup 91.9 ps, hold -70.5 ps, hold misses 146
+   ECO hold trim after (slow): setup 6.0 ps, hold -56.4 ps, hold misses 146
+
+The run was stopped in the ECO's route step. The numbers showed the
+cause: the budgets count from a register of the tile, and that arrival is
+derated like any clock path (at SS 409 ps early and about 452 ps late
+against about 430 ps), so the tile's own timing already carries the
+variation of its own insertion, about 43 ps at SS. Only the top level's
+part, about 40 ps, belongs in the budgets, so the mesh-stop budget is now
+722 + 40 + 50 + 40 + 20 = 872 ps with a minimum of 0 ps (commit e55b2db).
+
+Run tile-r11 used those budgets. After the clock tree setup was +16.9 ps
+at SS and hold -34.7 ps at FF, the final stage's ECO made 162 swaps, and
+the hold ECO planned 226 endpoints, kept 129 delay cells and routed them
+clean in its first attempt (4 rounds). Its checks, one corner a session:
+
+.. code-block:: text
+
+   ECO hold result (slow): setup 8.1 ps, hold 17.3 ps, hold misses 0
+   ECO hold result (fast): setup 103.5 ps, hold 2.0 ps, hold misses 0
+
+Sign-off on tile-r11 (run so_tile7, 4 cores) passed every physical group
+(placement, structure, lvs, grid, equiv, parasitics, electrical, slack,
+corners, macros, clocks, sdc, routing, drc, rtl) and failed bench,
+coverage, mutants, gatesim, power, ir and record. Every bench run failed
+on one line of the bench, which still expected ``STATUS[1]`` high after a
+run's STOP, where the mended design drops ``done``; power and IR take the
+workload's activity, and record found the bench's figures missing and the
+wire length (332,470 um) outside the recorded 339,810 +- 6,800 um. The
+bench now expects what the interface specification gives (commit 08f7a66).
+The whole sign-off on the same layout (run so_tile8, 4 cores, 38 minutes)
+then passed every group but record, whose only miss is the wire length
+against tile-r9's row:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed
+         fail wire_length_um: 3.3247e+05, recorded as 3.3981e+05 (within 6.8e+03)
+   SIGNOFF FAIL cta_tile (not signed off): 28 passed; failed: record
+
+The mutant draws of the mended RTL caught 26 of 30 and 17 of 20 (86.7% and
+85.0%). Run so_tile9 is the same sign-off with ``--record``, which writes
+tile-r11's row of ``runs/signoff.csv`` (6 cores, 38 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS cta_tile: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+
+======================== ===================== =====================
+figure                   tile-r9 (so_tile6)    tile-r11 (so_tile7)
+======================== ===================== =====================
+mesh-stop budget, min    833 ps, 0 ps          872 ps, 0 ps
+setup slack SS           +10.6 ps              +8.1 ps
+hold slack SS, FF        +15.8, +5.1 ps        +17.3, +2.0 ps
+clock slew TT, port skew 27.5, 51.4 ps         37.0, 18.1 ps
+synthesized cells        40,309                40,666
+cell area                7,267 um2             7,284 um2
+wire                     339,813 um            332,470 um
+======================== ===================== =====================
+
+7 Not done
 ==========
 
 ``tile-check-fault``, ``tile-flow-check``

@@ -10,16 +10,27 @@ over a crossbar and holds the AXI4-Lite register block.
 
 ![Routed tile](runs/cta_tile_route.png)
 
-The routed tile (run tile-r7, 170 x 135.54 um; tile-r9 has the same floorplan): SRAM stacks at the west and east edges with
+The routed tile (run tile-r7, 170 x 135.54 um; tile-r9 and tile-r11 have the same floorplan): SRAM stacks at the west and east edges with
 their pins facing the centre, mesh-stop pins on the south edge and all other
 pins on the north edge.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 6045025
-(runs/runs.rst, Section 2), and the outlines derived from it are 170 x
+The design is not signed off. The RTL was frozen at commit 6045025
+(runs/runs.rst, Section 2). Two faults of the tile were mended at commit
+08f7a66, in the frozen design and, through the unchanged forwarding patch,
+in the changed one: a load's issue record is now generated in the cycle in
+which the load is on `ms_req_valid`, so that it lands in the same cycle
+as the commit of an acknowledge one cycle earlier at the pins (spec
+Section 4.1), and `done` falls at every STOP, so that a tile started alone
+waits at the image barrier (interface specification Section 5.3); the
+cluster testbench has a test for each (`ack_load_order`, `single_start`)
+that fails on the old RTL. The tile's mesh-stop budget was derived again
+with the clock variation between the levels: 872 ps with a 0 ps minimum
+(spec Section 12.2). The outlines derived from it are 170 x
 135.54 um for the tile and 747.792 x 373.14 um for the cluster (doc/spec.rst,
-Section 10). The tile passes its whole `signoff run`: SIGNOFF PASS on tile-r7
+Section 10). The tile with the mended RTL and the new budget is tile-r11
+(commit 08f7a66, runs/tile-route.rst Section 6): SIGNOFF PASS (run so_tile9, with `--record`; run so_tile8 before it failed only the record of the wire length, 2.2% below tile-r9's). Before it, the tile passed its whole `signoff run`: SIGNOFF PASS on tile-r7
 (runs so_tile4 and so_tile5) and, after the build folder was lost with its
 machine, on tile-r9, the tile rebuilt from the committed files on a second
 machine (run so_tile6, commit 170a83a). tile-r9 is not tile-r7: its hold
@@ -135,7 +146,17 @@ and ended with 1,619 markers by the router's count, against sign-off's 0
 (Section 9). The ECOs' routes now run once a session, in attempts, and
 the change routed so (run eco-t6, commit 3188ca4) ends clean by the
 router's count as by sign-off's: SIGNOFF PASS (run so_eco6, setup +5.7
-ps at SS, hold +3.8 ps at FF; Section 10). The top level with the changed tile is not yet built. `make handoff` writes the views for chip
+ps at SS, hold +3.8 ps at FF; Section 10). On tile-r11 the change (run
+eco-t7, commit 08f7a66) routes clean in its fourth attempt, and its
+sign-off fails two groups, listed in `signoff/pending`: frozen, because the
+configuration's list of removed cells names tile-r9's cells, and slack, by
+6.5 ps at SS at one endpoint of the change's compare logic (runs so_eco7 and
+so_eco8; runs/tile-eco.rst Section 11). The top level on tile-r11's views
+(run cl-r28) had its global route without overflow and its repair on the
+router's parasitics, and was in its detailed route when the session ended (runs/cluster-closure.rst
+Section 26). The top level with the changed tile is not yet built, so the
+project's own checks of the changed build (`check-<name>-eco`, doc/checks.rst
+Section 3) have not run. `make handoff` writes the views for chip
 integration (doc/integration.rst).
 
 ![Routed cluster](runs/cta_cluster_route.png)
@@ -152,15 +173,15 @@ Targets against measured results:
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | requests per 1,000 cycles, uniform workload | at least 1,990 | 1,992 | 07fa958, bench `+test=workload` |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | cluster 28, 18; tile 26, 17 | 07fa958, runs/bench-mutants.rst |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | cluster 28, 18; tile 26, 17; on the mended RTL, tile 26, 17 | 07fa958, runs/bench-mutants.rst; 08f7a66, so_tile8 |
 | line and branch coverage | 90%, 90% | cluster 99.81%, 99.02%; tile 99.72%, 99.65% | 07fa958, runs/bench-mutants.rst |
-| tile cells (estimate) | about 25,000 | 40,309 at synthesis, 47,275 placed | a3cdf13, tile-r7 |
-| tile setup slack, SS | 0 | +10.6 ps (sign-off); tile-r7 +9.1 ps | 170a83a, tile-r9, so_tile6; a3cdf13, tile-r7 |
-| tile hold slack, SS and FF | 0 | +15.8 ps, +5.1 ps (sign-off); tile-r7 +15.9 ps, +7.0 ps | 170a83a, tile-r9, so_tile6; a3cdf13, tile-r7 |
+| tile cells (estimate) | about 25,000 | 40,666 at synthesis, 47,539 placed; tile-r7 40,309 and 47,275 | 08f7a66, tile-r11, so_tile8; a3cdf13, tile-r7 |
+| tile setup slack, SS | 0 | +8.1 ps (sign-off, mesh-stop budget 872 ps); tile-r9 +10.6 ps and tile-r7 +9.1 ps (833 ps) | 08f7a66, tile-r11, so_tile8; 170a83a, tile-r9, so_tile6; a3cdf13, tile-r7 |
+| tile hold slack, SS and FF | 0 | +17.3 ps, +2.0 ps (sign-off); tile-r9 +15.8 ps, +5.1 ps; tile-r7 +15.9 ps, +7.0 ps | 08f7a66, tile-r11, so_tile8; 170a83a, tile-r9, so_tile6; a3cdf13, tile-r7 |
 | tile SRAM to merge and compare slack at placement | at least 120 ps | 162.0 ps (estimate: typical-only SRAM view) | 8325372, tile-p5 |
 | tile utilization | 53% at the floorplan | 53.02% at synthesis, 60.5% routed (170 x 135.54 um) | a3cdf13, tile-r7, own check-targets |
-| tile clock slew at TT, port skew | 60 ps, 55.5 ps | 27.5 ps, 51.4 ps | 170a83a, tile-r9, so_tile6 |
-| tile DRC and LVS | clean | 0 router markers, drc and lvs pass | 170a83a, tile-r9, so_tile6 |
+| tile clock slew at TT, port skew | 60 ps, 55.5 ps | 37.0 ps, 18.1 ps; tile-r9 27.5 ps, 51.4 ps | 08f7a66, tile-r11, so_tile8; 170a83a, tile-r9, so_tile6 |
+| tile DRC and LVS | clean | 0 router markers, drc and lvs pass | 08f7a66, tile-r11, so_tile8; 170a83a, tile-r9, so_tile6 |
 | static IR drop | tile 1%, top 2% | tile 0.22%; top 1.29% at the 40 um bumps (sign-off); first pass 13.1% | a3cdf13, tile-r7; 3f5aae0, cl-r26, so_cl7; 3767c3c, cl-r8, so_cl4 |
 | SLVT share | at most 28% | tile 0.76%, top 1.77% (routed) | 3767c3c, tile-r7 and cl-r8, own check-targets |
 | low-density area beside the SRAM pins | at least 2,000 um2 below 40% | 2,060 um2 at 12.7% and 10.2% | 90f78a9, tile-p3 |
@@ -185,12 +206,15 @@ own checks come from the scripts in `scripts/checks/` (doc/checks.rst).
 
 Release 1.0 has not been made: the frozen top level, and the top level
 with the forwarding change, are not signed off. Closed: the RTL and its
-verification at both levels, the frozen tile (SIGNOFF PASS on tile-r7 and on tile-r9), the forwarding
-change's specification, model, review, testbench and patch, the tile with
-the change (SIGNOFF PASS, so_eco4 on tile-r7, so_eco5 and so_eco6 on
-tile-r9), the detailed route of the flow's own top level (no marker), and the hand-off and integration notes. Open: the
-top level with its new tree (two tile spines, layers by resistance) routed, its final-stage repairs and its sign-off classes (`signoff/pending`), the top level with the changed
-tile, and one `make signoff` from a clean checkout.
+verification at both levels with the two faults mended, the frozen tile
+on the mended RTL (tile-r11, SIGNOFF PASS, so_tile9), the forwarding change's
+specification, model, review, testbench and patch, and the hand-off and
+integration notes. Open: the tile with the change on tile-r11 (frozen list
+and 6.5 ps of setup, `signoff/pending`; it signed off on tile-r9 before the
+mend, so_eco6), the top level on tile-r11 routed with its final-stage
+repairs and its sign-off classes, the top level with the changed tile, the
+project's checks of both builds, and one `make signoff` from a clean
+checkout.
 
 ## Documents
 
