@@ -27,7 +27,7 @@ waits at the image barrier (interface specification Section 5.3); the
 cluster testbench has a test for each (`ack_load_order`, `single_start`)
 that fails on the old RTL. The tile's mesh-stop budget was derived again
 with the clock variation between the levels: 872 ps with a 0 ps minimum
-(spec Section 12.2). The outlines derived from it are 170 x
+(spec Section 12.2). The outlines derived from the frozen RTL are 170 x
 135.54 um for the tile and 747.792 x 373.14 um for the cluster (doc/spec.rst,
 Section 10). The tile with the mended RTL and the new budget is tile-r11
 (commit 08f7a66, runs/tile-route.rst Section 6): SIGNOFF PASS (run so_tile9, with `--record`; run so_tile8 before it failed only the record of the wire length, 2.2% below tile-r9's). Before it, the tile passed its whole `signoff run`: SIGNOFF PASS on tile-r7
