@@ -153,7 +153,7 @@ configuration's list of removed cells names tile-r9's cells, and slack, by
 6.5 ps at SS at one endpoint of the change's compare logic (runs so_eco7 and
 so_eco8; runs/tile-eco.rst Section 11). The top level on tile-r11's views
 (run cl-r28) had its global route without overflow and its repair on the
-router's parasitics, and was in its detailed route when the session ended (runs/cluster-closure.rst
+router's parasitics, and its detailed route (49,968, 24,086 and 24,847 markers after three rounds) was stopped by the end of the session (runs/cluster-closure.rst
 Section 26). The top level with the changed tile is not yet built, so the
 project's own checks of the changed build (`check-<name>-eco`, doc/checks.rst
 Section 3) have not run. `make handoff` writes the views for chip
