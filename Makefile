@@ -378,7 +378,7 @@ ECO_TILE_RUN = $(ECO_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cta_tile/eco_forwa
   ECO_RESERVE_REACH=$(ECO_RESERVE_REACH) \
   ECO_EXTRA_NETS="$(ECO_EXTRA_NETS)"
 
-ECO_TILE_STEPS := patch extract_ss extract_tt extract_ff frozen close check_slow check_fast
+ECO_TILE_STEPS := patch extract_ss frozen close size extract_ss extract_tt extract_ff check_slow check_fast
 
 $(ECO_TILE_STAMPS)/route: $(ECO_TILE_RESULTS)/eco_forward_patch.tcl $(ECO_TILE_FROZEN) FORCE
 	$(call update_stamp,$(ECO_TILE_RESULTS)/eco_forward_patch.tcl $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_LATE_CONFIG) constraints/cta_tile.sdc flow/cta_tile/eco_forward.tcl flow/lib/eco_route.tcl flow/lib/eco_attempt.tcl,$(ECO_TILE_SETTINGS) $(ECO_RESERVE_REACH) $(ECO_EXTRA_NETS))
@@ -387,7 +387,8 @@ ECO_TILE_SPEF := $(foreach corner,ss tt ff,$(ECO_TILE_RESULTS)/6_final_$(corner)
 
 $(ECO_TILE_RESULTS)/6_final.odb $(ECO_TILE_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/6_final.v $(ECO_TILE_SPEF) &: \
     $(ECO_TILE_STAMPS)/route
-	rm -f $(ECO_TILE_RESULTS)/6_eco_forward_extra.txt $(ECO_TILE_RESULTS)/6_eco_forward_again
+	rm -f $(ECO_TILE_RESULTS)/6_eco_forward_extra.txt $(ECO_TILE_RESULTS)/6_eco_forward_size_extra.txt \
+	  $(ECO_TILE_RESULTS)/6_eco_forward_again
 	for step in $(ECO_TILE_STEPS); do \
 	  for attempt in 1 2 3 4; do \
 	    $(ECO_TILE_RUN) RUN_LOG_NAME_STEM=6_eco_forward_$$step ECO_STEP=$$step \
@@ -415,6 +416,29 @@ $(ECO_TILE_VIEWS) &: $(ECO_TILE_RESULTS)/6_final.gds flow/cta_tile/abstract.tcl
 	$(ECO_TILE_VIEW_RUN) RUN_LOG_NAME_STEM=view_tt VIEW_CORNER=tt VIEW_ODB=$(abspath $(ECO_TILE_VIEW_DIR))/cta_tile_view.odb
 	$(ECO_TILE_VIEW_RUN) RUN_LOG_NAME_STEM=view_ff VIEW_CORNER=ff VIEW_ODB=$(abspath $(ECO_TILE_VIEW_DIR))/cta_tile_view.odb
 	cp $(ECO_TILE_RESULTS)/6_final.v $(ECO_TILE_VIEW_DIR)/cta_tile.v
+
+# The cells that the change removes are the frozen placement's exceptions in
+# the changed tile's sign-off configuration. tile-eco-except writes the list
+# that the ECO stage wrote into the configuration, to be committed with it;
+# tile-eco-except-check fails where the two differ, and its fault twin must
+# fail on a list with one name more.
+.PHONY: tile-eco-except tile-eco-except-check tile-eco-except-check-fault
+
+ECO_TILE_REMOVED := $(ECO_TILE_RESULTS)/6_eco_forward_removed.txt
+ECO_TILE_EXCEPT   = $(PYTHON) scripts/eco_frozen_except.py --config signoff/cta_tile_eco.toml
+
+tile-eco-except: $(ECO_TILE_RESULTS)/6_final.odb
+	$(ECO_TILE_EXCEPT) --removed $(ECO_TILE_REMOVED)
+
+tile-eco-except-check: $(ECO_TILE_RESULTS)/6_final.odb
+	$(ECO_TILE_EXCEPT) --removed $(ECO_TILE_REMOVED) --check
+
+tile-eco-except-check-fault: $(ECO_TILE_RESULTS)/6_final.odb
+	@mkdir -p $(ECO_TILE_WORK)/check
+	{ cat $(ECO_TILE_REMOVED); echo '_no_such_cell_'; } > $(ECO_TILE_WORK)/check/removed_fault.txt
+	if $(ECO_TILE_EXCEPT) --removed $(ECO_TILE_WORK)/check/removed_fault.txt --check; then \
+	  echo "exception check passed a list with a cell more"; exit 1; fi
+	@echo "exception check caught the list with a cell more"
 
 # Equivalence of the patched database's netlist with the patched synthesis,
 # register by register. The check must fail on a copy of the netlist with one

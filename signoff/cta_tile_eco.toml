@@ -22,10 +22,10 @@ gds   = "build/cta_tile_eco/results/asap7/cta_tile/base/6_final.gds"
 # replaced logic that no endpoint reads any more, which the change removes.
 # The fillers, placed again after routing, were listed too until sign-off
 # run so_eco2 found that name matching no change.
-# The removed cells below are the patch's own list, which the ECO stage
-# writes as 6_eco_forward_cells.txt; copied from the patch of run eco-t1
-# (build/cta_tile_eco/cones/final.tcl) and to be copied again whenever the
-# patch changes.
+# The list of removed cells below is generated: the ECO stage writes their
+# names (6_eco_forward_removed.txt), and `make tile-eco-except` writes them
+# here (scripts/eco_frozen_except.py); `make tile-eco-except-check` fails
+# while the two differ.
 [frozen]
 start  = "build/cta_tile/results/asap7/cta_tile/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

@@ -126,8 +126,11 @@ if {$step eq "patch"} {
   # Dead gates
   # Cells whose outputs no longer drive anything are removed until none is
   # left, with the repair buffers of the old logic.
+  # Their names are written for the sign-off configuration's list of cells
+  # that the frozen placement no longer holds (scripts/eco_frozen_except.py).
   set removed 0
   set removed_masters {}
+  set removed_names {}
   while 1 {
     set dead {}
     foreach inst [$block getInsts] {
@@ -144,6 +147,7 @@ if {$step eq "patch"} {
         }
       }
       dict incr removed_masters [[$inst getMaster] getName]
+      lappend removed_names [$inst getName]
       foreach list {added changed} {
         set index [lsearch -exact [set $list] $inst]
         while {$index >= 0} {
@@ -156,6 +160,11 @@ if {$step eq "patch"} {
     }
   }
   puts [format "ECO: %d dead cells removed" $removed]
+  set channel [open $results/6_eco_forward_removed.txt w]
+  foreach name [lsort $removed_names] {
+    puts $channel $name
+  }
+  close $channel
   foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $removed_masters] {
     puts [format "  removed %-28s %d" $name $count]
   }
@@ -820,6 +829,212 @@ if {$step eq "close"} {
   puts [format "close: SLVT %d of %d cells (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
   puts [format "close: %d swaps, setup %.1f ps" $swaps [worst_slack -max]]
   if {$swaps} {
+    write_db $results/6_final.odb
+    write_def $results/6_final.def
+    write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Sizing inside the change
+# ------------------------------------------------------------------------------
+
+# A path through the change can still miss setup once every cell on it is
+# SLVT: run eco-t7 missed by 6.5 ps at SS from u_home.buffer_floor[0][11]
+# through the change's compare and the buffer that drives the frozen byte
+# result register. Such a path has the cell of the change with the largest
+# stage delay on it given the next larger drive of its master, kept only
+# where the endpoint gains and the block's hold at this corner does not
+# drop. The sized cells alone are legalized, and their nets routed again,
+# once a session as the patch is.
+
+# Drive strength of an ASAP7 master name: x1 is 1, xp5 is 0.5, x4f is 4
+proc drive_of {name} {
+  if {![regexp {^(.+?)x(p?)([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> base point digits fast vt]} {
+    return ""
+  }
+  set strength [expr {$point eq "p" ? double("0.$digits") : double($digits)}]
+  return [list $base $vt $strength]
+}
+
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The next larger master of the same function and threshold voltage
+proc larger_twin {name} {
+  set own [drive_of $name]
+  if {$own eq ""} {
+    return ""
+  }
+  lassign $own base vt strength
+  set own_cell [lindex [get_lib_cells -quiet */$name] 0]
+  if {$own_cell eq ""} {
+    return ""
+  }
+  set best ""
+  set best_strength 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set other [$master getName]
+      set drive [drive_of $other]
+      if {$drive eq "" || [lindex $drive 0] ne $base || [lindex $drive 1] ne $vt} continue
+      set value [lindex $drive 2]
+      if {$value <= $strength || ($best ne "" && $value >= $best_strength) || [dont_use $other]} continue
+      set cell [lindex [get_lib_cells -quiet */$other] 0]
+      if {$cell eq "" || ![sta::equiv_cells $own_cell $cell]} continue
+      set best $master
+      set best_strength $value
+    }
+  }
+  return $best
+}
+
+proc endpoint_slack {pin} {
+  set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+  return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+
+if {$step eq "size"} {
+  read_corner slow $results/6_final.odb $results/6_final_ss.spef
+  set block [ord::get_db_block]
+  set channel [open $results/6_eco_forward_cells.txt]
+  set change {}
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set change $name 1
+  }
+  close $channel
+
+  # Incremental global routing is opened before the edits, as in the patch.
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+
+  set setup_margin 5.0
+  set size_limit 40
+  set sized {}
+  set tried {}
+  for {set pass 0} {$pass < 10 && [llength $sized] < $size_limit} {incr pass} {
+    # The paths are read in full before any change (see the close step).
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                    -slack_max $setup_margin] {
+      set best ""
+      set best_delay 0
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          if {[dict exists $change [$inst getName]] && [lsearch -exact $tried $inst] < 0 &&
+              [larger_twin [[$inst getMaster] getName]] ne "" && $arrival - $previous > $best_delay} {
+            set best $inst
+            set best_delay [expr {$arrival - $previous}]
+          }
+        }
+        set previous $arrival
+      }
+      if {$best ne "" && [lsearch -exact [lmap pair $candidates {lindex $pair 0}] $best] < 0} {
+        lappend candidates [list $best [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    if {![llength $candidates]} break
+    set kept 0
+    foreach pair $candidates {
+      lassign $pair inst endpoint
+      lappend tried $inst
+      set twin [larger_twin [[$inst getMaster] getName]]
+      set pin [get_pins $endpoint]
+      set before [endpoint_slack $pin]
+      set hold [worst_slack -min]
+      set old [$inst getMaster]
+      $inst swapMaster $twin
+      set after [endpoint_slack $pin]
+      if {$after < $before + 0.1 || [worst_slack -min] < min(0.0, $hold)} {
+        $inst swapMaster $old
+        continue
+      }
+      if {[lsearch -exact $sized $inst] < 0} {
+        lappend sized $inst
+      }
+      # A cell that gained may gain again from its next size.
+      set tried [lreplace $tried end end]
+      incr kept
+      puts [format "size: %s %s to %s, %s %.1f to %.1f ps" [$inst getName] [$old getName] \
+        [$twin getName] $endpoint $before $after]
+    }
+    if {!$kept} break
+  }
+  puts [format "size: %d cells sized, setup %.1f ps on the routed parasitics" [llength $sized] \
+    [worst_slack -max]]
+
+  if {[llength $sized]} {
+    # The sized cells are legalized alone, the others held, and their nets
+    # lose their wires inside an incremental global route.
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $sized $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set boxes {}
+    foreach inst $sized {
+      dict set boxes $inst [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+    }
+    set_placement_padding -instances [get_cells [lmap inst $sized {$inst getName}]] -left 2 -right 2
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_connect
+    foreach inst $sized {
+      lassign [dict get $boxes $inst] x y
+      set box [$inst getBBox]
+      puts [format "size: %s moved %.2f um" [$inst getName] \
+        [ord::dbu_to_microns [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]]]
+    }
+
+    set extra_file $results/6_eco_forward_size_extra.txt
+    set again_file $results/6_eco_forward_again
+    set rerouted [eco_attempt_extra_nets $extra_file]
+    foreach inst $sized {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend rerouted $net
+        }
+      }
+    }
+    set cleared 0
+    foreach net [lsort -unique $rerouted] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts [format "size: %d nets routed again, %d wires destroyed" [llength [lsort -unique $rerouted]] $cleared]
+    global_route -end_incremental -verbose
+
+    set drc_file $::env(REPORTS_DIR)/6_eco_forward_size_drc.rpt
+    lassign [eco_route_attempt $drc_file $extra_file $again_file -drc_report_iter_step 1 -verbose 1] \
+      route_status route_nets
+    for {set round 0} {$route_status eq "clean" && $round < 3 && [check_antennas]} {incr round} {
+      repair_antennas
+      lassign [eco_route_attempt $drc_file $extra_file $again_file -verbose 1] route_status route_nets
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/6_eco_forward_size_antennas.log
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
     write_db $results/6_final.odb
     write_def $results/6_final.def
     write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
